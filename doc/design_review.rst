@@ -1,0 +1,115 @@
+..
+   ======================================================================
+   design_review.rst
+   Findings of the design review and their cover
+   ======================================================================
+
+========================
+Falcon-FOE design review
+========================
+
+The plan of the block was reviewed against the requirements by working
+concrete cases through it and recomputing its budgets. The table below
+keeps each finding with its failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. DR-1 to DR-11 come
+from the first review, and DR-12 to DR-16 from the second review of the
+revised plan. The fixes are part of the specification.
+
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| Finding | Failing case                         | Severity | Fix or reason for none              | Covered by                       |
++=========+======================================+==========+=====================================+==================================+
+| DR-1    | After an idle gap in tracking, the   | high     | The valid and start bits of the     | bench run ``track_gaps`` and     |
+|         | first beat of a block arrives before |          | port register are not gated, its    | bench run ``idle``               |
+|         | the capture gate can open, so its    |          | data bits load straight from        |                                  |
+|         | start bit is lost and the block      |          | sym_valid, replica word 0 is read   |                                  |
+|         | gives no estimate.                   |          | ahead, and the capture root gate    |                                  |
+|         |                                      |          | opens from the registered valid.    |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| DR-2    | Back-to-back passes start the zoom   | high     | The first zoom pass waits until the | bench run ``edges``              |
+|         | before the last coarse results are   |          | coarse peak is final, and the gap   |                                  |
+|         | compared, so an offset of +6.0%      |          | is part of the acquisition time.    |                                  |
+|         | centres the zoom on the wrong peak   |          |                                     |                                  |
+|         | and the estimate is about 20,000     |          |                                     |                                  |
+|         | units low.                           |          |                                     |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| DR-3    | The replica and bank A in one west   | high     | An 8 um port channel along the west | ``scripts/check_floorplan.py``,  |
+|         | column need 112.8 um with halos in a |          | edge, both banks as columns in the  | and the runs/ record of the      |
+|         | 110 um core and leave the 194 symbol |          | north facing a 16 um channel, and   | first placement (no global-route |
+|         | pins facing macros.                  |          | the replica at the south end of     | overflow in the capture region)  |
+|         |                                      |          | that channel, in a capture region   |                                  |
+|         |                                      |          | 65 um wide.                         |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| DR-4    | With BVALID at 1 when axi_aresetn    | medium   | The VALID and READY outputs are     | bench run ``axi_reset``          |
+|         | falls, the synchronized reset clears |          | ANDed with the output of the AXI    |                                  |
+|         | VALID and READY only at the third    |          | reset synchronizer, which asserts   |                                  |
+|         | AXI edge, while the protocol         |          | asynchronously, and that arc is     |                                  |
+|         | requires them low during reset.      |          | constrained with a written reason.  |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| DR-5    | Two capture errors on consecutive    | medium   | Each event crosses as a 2-bit       | bench run ``capture``            |
+|         | core edges flip a one-bit toggle     |          | count, and the AXI side adds the    |                                  |
+|         | twice within one AXI cycle, so no    |          | difference.                         |                                  |
+|         | interrupt is raised and the count is |          |                                     |                                  |
+|         | two short.                           |          |                                     |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| DR-6    | A one-cycle core reset can fall      | medium   | The internal core reset lasts at    | bench run ``core_reset``         |
+|         | between AXI edges, and the cleared   |          | least 3 core cycles, and the AXI    |                                  |
+|         | core counts then raise an interrupt  |          | side only copies the counts during  |                                  |
+|         | for an event that did not happen.    |          | a reset of either domain and in the |                                  |
+|         |                                      |          | first AXI cycle after it.           |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| DR-7    | At seven lanes hypothesis 6 and its  | medium   | A pairing register holds an         | ``scripts/lane_sweep.sh`` at 6   |
+|         | word partner 7 end in different      |          | unpaired even metric across passes, | to 10 lanes, and the bench at    |
+|         | passes, and idle lanes beyond h =    |          | and results of idle lanes are       | the chosen count                 |
+|         | 255 overwrite the zoom words of a    |          | neither stored nor compared.        |                                  |
+|         | metric SRAM without write mask.      |          |                                     |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| DR-8    | A tracking power window from block   | medium   | The tracking window runs from the   | bench run ``workload``, and the  |
+|         | completion to the estimate leaves    |          | first beat of a block to its        | runs/ record of the power ratios |
+|         | the 128 capture beats out of all     |          | estimate.                           |                                  |
+|         | workloads, so the 35% ratio is       |          |                                     |                                  |
+|         | measured low.                        |          |                                     |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| DR-9    | With 350 ps of clock insertion, 470  | none     | No change. Port budgets count from  | runs/ record of the first routed |
+|         | ps of output delay appeared to leave |          | the mean clock arrival at the       | timing, with the offset of the   |
+|         | -36 ps for the estimate outputs.     |          | registers, so insertion delay       | port registers from the mean     |
+|         |                                      |          | cancels and only the offset of the  |                                  |
+|         |                                      |          | port registers from the mean        |                                  |
+|         |                                      |          | remains.                            |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| DR-10   | A requantize shift of 7 saturates a  | medium   | The shift resets to 8, at which the | bench run ``fullscale``          |
+|         | full-scale zoom peak, so a zoom      |          | requantizer cannot saturate, and    |                                  |
+|         | point two steps away wins and the    |          | the specification states the bias   |                                  |
+|         | estimate is 2,048 units low.         |          | of a smaller shift.                 |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| DR-11   | A block that completes 200 cycles    | medium   | Each pass keeps the frequency it    | bench run ``track_gaps``         |
+|         | after the previous one is measured   |          | ran at, the estimate is that        |                                  |
+|         | against the old estimate, and adding |          | frequency plus the correction, and  |                                  |
+|         | its correction to the new estimate   |          | the latency bound is stated for     |                                  |
+|         | applies the correction twice.        |          | blocks at least 1,200 cycles apart. |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| DR-12   | A carrier jump of +0.75/64 turn per  | high     | A tracking pass whose magnitude sum | bench run ``lock_loss``          |
+|         | symbol reads as -0.25 turn per       |          | M lies below TRACK_MIN drops the    |                                  |
+|         | segment and drives the estimate the  |          | lock, raises LOCK_LOST and          |                                  |
+|         | wrong way while est_lock stays at 1. |          | re-acquires, and a failed           |                                  |
+|         |                                      |          | acquisition also retries.           |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| DR-13   | A synchronous core reset does not    | high     | The core reset forces all root      | bench run ``core_reset``         |
+|         | reach the flops behind closed root   |          | gates open and lasts at least 3     |                                  |
+|         | gates, so est_lock stays at 1 after  |          | core cycles.                        |                                  |
+|         | a reset during a locked idle.        |          |                                     |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| DR-14   | A one-cycle AXI reset lets the slave | medium   | The AXI reset synchronizer asserts  | bench run ``axi_reset``          |
+|         | accept a transfer and lose it, and a |          | asynchronously, VALID and READY are |                                  |
+|         | stale RVALID can reappear after the  |          | ANDed with its output, and the      |                                  |
+|         | reset.                               |          | release is synchronous.             |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| DR-15   | A block left over from acquisition   | medium   | At each decision, all fresh blocks  | bench run ``backlog``            |
+|         | is tracked first, so the first       |          | that completed before it are        |                                  |
+|         | tracking estimates miss the          |          | discarded.                          |                                  |
+|         | 1,100-cycle latency bound.           |          |                                     |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| DR-16   | The lane-count rule of the plan      | medium   | LANES is chosen nearest 50,000      | runs/ record of the first        |
+|         | picks seven lanes, which need 40     |          | cells among 8, 9 and 10 only, and   | synthesis, and bench run         |
+|         | passes and cannot meet 35,500        |          | the value comes from the first      | ``workload`` (figure             |
+|         | cycles.                              |          | synthesis.                          | ``acq_cycles``)                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+

@@ -1,0 +1,837 @@
+..
+   ======================================================================
+   specification.rst
+   Falcon-FOE block specification and floorplan
+   ======================================================================
+
+========================
+Falcon-FOE specification
+========================
+
+---------
+1. Design
+---------
+
+Falcon-FOE is the data-aided frequency-offset acquisition engine of a
+coherent DSP. One instance sits between the equalizer and carrier recovery.
+It is built as one flat hard macro on ASAP7 with about 50,000 standard cells
+and eight SRAM macros, clocked at 1.0625 GHz at the SS corner (0.63 V, 100
+C). The top module and the sign-off level are both ``falcon_foe``.
+
+Training blocks of 1,024 symbols arrive eight symbols a cycle, as 128 beats.
+The capture unit removes the known QPSK modulation and writes the block into
+one bank of a ping-pong buffer. The correlator array reads the block back
+one symbol a cycle and correlates it against ``LANES`` frequency hypotheses
+at once, one in each lane. The metric unit turns the sums of each lane into
+a 32-bit metric, stores the metrics in SRAM and finds the peak and the
+largest sidelobe. A coarse sweep of 256 hypotheses and a zoom sweep of 16
+give the first estimate.
+
+The block then tracks. For each training block, lane 0 runs at the current
+estimate and the refinement unit measures the residual slope of 16 segment
+phases, which updates the estimate. The sequencer runs acquisition and
+tracking, and the register file holds the AXI4-Lite registers and two SRAM
+windows. Ports, registers and bus behaviour are specified in the interface
+specification.
+
+``LANES`` is the sizing parameter. The RTL works at all values from 6 to 10,
+and the value built is 8, 9 or 10, chosen by the rule of section 13.
+
+Estimates, flags, metrics, register values and event counts match the
+reference model bit for bit. The model is not cycle-accurate, and cycle
+counts are therefore specified as bounds (section 7).
+
+-----------------
+2. Number formats
+-----------------
+
+The model and the RTL use the formats below.
+
+=========================  =================================================
+Quantity                   Format
+=========================  =================================================
+Input component (I or Q)   6-bit two's complement, -32 to 31
+Replica symbol             2-bit quadrant index q, one for each polarization
+Stripped component         6-bit two's complement
+Phase, frequency           24 bits, one turn is 2^24, frequency is the phase
+                           advance per symbol
+Table output               8-bit signed, magnitude at most 127
+Lane sums                  four 24-bit signed sums (XR, XI, YR, YI)
+Requantized sum            16-bit signed
+Metric                     32-bit unsigned, saturating
+Segment phase              16 bits, one turn is 2^16
+Estimate                   24-bit signed, in units of 2^-24 turn per symbol
+=========================  =================================================
+
+A positive estimate means that the stripped samples rotate
+counter-clockwise, so that samples exp(j 2 pi f n / 2^24) give the estimate
+f.
+
+-------------
+3. Arithmetic
+-------------
+
+3.1 Strip
+---------
+
+The replica gives the quadrant index q of the transmitted symbol for each
+symbol and polarization. The stripped sample is the received sample (I, Q)
+multiplied by (-j)^q, as the following table shows.
+
+===  ==========  ==========
+q    Stripped I  Stripped Q
+===  ==========  ==========
+0    I           Q
+1    Q           -I
+2    -I          -Q
+3    -Q          I
+===  ==========  ==========
+
+A negation of -32 gives +31.
+
+3.2 Quarter-wave table
+----------------------
+
+The table has 256 entries T[i] = round(127 sin(2 pi (i + 0.5) / 1024)) for i
+= 0 to 255, rounded half away from zero. No entry lies on a half. The top
+ten phase bits p = phase[23:14] address it, with quadrant d = p[9:8], index
+i = p[7:0] and mirrored index m = 255 - i. Sine and cosine follow from the
+quadrant as below.
+
+========  =======  =======
+Quadrant  sin      cos
+========  =======  =======
+0         T[i]     T[m]
+1         T[m]     -T[i]
+2         -T[i]    -T[m]
+3         -T[m]    T[i]
+========  =======  =======
+
+3.3 Rotation and lane sums
+--------------------------
+
+A lane at frequency f uses the phase n f mod 2^24 for symbol n of a pass (n
+= 0 to 1,023), starting from phase 0 at symbol 0. It rotates each stripped
+sample by (cos - j sin):
+
+* real = I cos + Q sin
+* imaginary = Q cos - I sin
+
+Each lane accumulates four sums over the pass, XR and XI from polarization X
+and YR and YI from polarization Y. A rotated component of one symbol is at
+most 2 x 32 x 127 = 8,128 in magnitude. A sum over 1,024 symbols therefore
+stays within 8,323,072, and the 24-bit sums cannot overflow.
+
+3.4 Requantization
+------------------
+
+Each sum x is requantized with the shift S of REQUANT_SHIFT (0 to 8). The
+result is y = x >>> S, an arithmetic shift that rounds down. When S > 0,
+x[S-1] = 1 and either x >= 0 or x[S-2:0] is not zero, y is incremented. The
+field x[S-2:0] is empty, and counts as zero, when S = 1. The result is then
+saturated to -32,768 to 32,767. This is rounding half away from zero
+followed by saturation, the rule of the slide "Algoritmo di arrotondamento e
+saturazione" in "Progetto ed ottimizzazione di un filtro FIR mediante
+cascata di celle biquadratiche", here with a shift of S bits and a 16-bit
+result.
+
+At the reset value S = 8 the requantizer cannot saturate, because the
+largest sum gives 32,512. A smaller S resolves weak inputs better, but a
+saturated zoom peak is flattened and can move the estimate by several zoom
+steps.
+
+3.5 Metric
+----------
+
+The metric is min(2^32 - 1, XR'^2 + XI'^2 + YR'^2 + YI'^2), where the primes
+mark requantized values. The sum is formed at full precision and then
+saturated, which happens only when all four values are -32,768.
+
+3.6 Peak, sidelobe and lock
+---------------------------
+
+The coarse peak hpeak is the hypothesis with the largest coarse metric, and
+the zoom peak zpeak the zoom hypothesis with the largest zoom metric. A tie
+goes to the lower index. The sidelobe is the largest coarse metric with
+\|h - hpeak\| > W, where W is SIDELOBE_WINDOW (0 to 255) and the distance
+does not wrap around. It is 0 when no hypothesis lies outside the window.
+
+The acquisition is locked when both conditions below hold for the coarse
+peak metric (peak), compared as exact integers:
+
+* 16 x peak >= R x sidelobe, with R the unsigned 4.4 value of LOCK_RATIO
+* peak >= MIN_METRIC
+
+The estimate of a locked acquisition is g(zpeak) from section 4. It lies
+within 1,052,160 in magnitude and cannot wrap.
+
+3.7 Tracking
+------------
+
+A tracking pass runs lane 0 at the pass frequency F, the current estimate.
+The running sums of the lane are sampled after 64 (m + 1) symbols, giving
+P_m = (XR, XI, YR, YI) for m = 0 to 15. The segment sums are the differences
+D_m = P_m - P_(m-1), with P_(-1) = 0, taken for each component as signed
+integers of magnitude at most 520,192.
+
+For each segment and polarization a CORDIC in vectoring mode takes (x, y) =
+(D.XR, D.XI) for X and (D.YR, D.YI) for Y, in 26-bit signed arithmetic, with
+an angle z of 16 bits that wraps modulo 2^16:
+
+1. If x < 0, then x = -x, y = -y and z = 32,768. Otherwise z = 0.
+2. For i = 0 to 14, if y >= 0, then (x, y, z) becomes
+   (x + (y >>> i), y - (x >>> i), z + A[i]). Otherwise it becomes
+   (x - (y >>> i), y + (x >>> i), z - A[i]). Both updates use the old x
+   and y, and >>> is an arithmetic shift that rounds down.
+3. The phase phi is z, and the magnitude r is the final x (not negative).
+
+The angles are A[i] = round(65536 atan(2^-i) / (2 pi)), listed below.
+
+====  ====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==
+i     0     1     2     3     4    5    6    7   8   9   10  11  12  13  14
+A[i]  8192  4836  2555  1297  651  326  163  81  41  20  10  5   3   1   1
+====  ====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==
+
+Each polarization is unwrapped separately. u_0 is phi_0 read as a signed
+16-bit value, and u_m = u_(m-1) + s(phi_m - phi_(m-1)), where s reads the
+16-bit difference modulo 2^16 as a signed value.
+
+Both polarizations share one least-squares slope over the segments, which
+cancels their phase offsets. With the weights 2m - 15:
+
+* slope sum N = sum over m of (2m - 15)(uX_m + uY_m), an exact signed
+  integer within 32 bits
+* correction C = (N x 3084) >>> 20, which is N / 340 in units of 2^-24
+  turn per symbol
+* magnitude M = sum of r over both polarizations and all 16 segments,
+  unsigned within 32 bits
+
+When M >= TRACK_MIN, the new estimate is (F + (C >>> G)) mod 2^24, read as a
+signed 24-bit value, where G is CONTROL.GAIN (0 to 3). Because the pass
+frequency F is kept with each pass, a correction measured against an older
+estimate is applied only once.
+
+When M < TRACK_MIN, the lock is lost. The segment sums collapse when the
+residual offset turns the phase by about a whole turn within a segment, and
+M then falls. A residual that turns by more than half a turn in a segment is
+read with the wrong sign, so the update can move the estimate away from the
+carrier before M falls below TRACK_MIN. TRACK_MAGNITUDE shows M of the last
+pass, which helps in setting TRACK_MIN.
+
+--------
+4. Sweep
+--------
+
+The coarse sweep evaluates the hypotheses h = 0 to 255 at f(h) =
+(2h - 255) x 4,096. They lie half a bin apart, where a bin is 2^24 / 1,024 =
+16,384, and span plus or minus 1,044,480, which is 6.23% of the symbol rate.
+In coarse pass p, lane k evaluates h = p x LANES + k, and the sweep takes
+ceil(256 / LANES) passes.
+
+The zoom sweep evaluates 16 hypotheses z = 0 to 15 at g(z) =
+f(hpeak) + (2z - 15) x 512, which lie 1/16 bin apart. In zoom pass p, lane k
+evaluates z = p x LANES + k, and the sweep takes ceil(16 / LANES) passes.
+
+Lanes whose hypothesis lies beyond 255 (coarse) or 15 (zoom) are idle. Their
+results are neither stored nor compared.
+
+------------
+5. Operation
+------------
+
+5.1 Capture
+-----------
+
+Capture accepts beats only while ENABLE is 1 and the core domain is out of
+reset. A beat with ``sym_start`` begins a block at beat 0, and each
+following beat without ``sym_start`` extends it. After its 128th beat the
+block is complete. A block may have gaps of any length between its beats. A
+beat without ``sym_start`` and no block in progress is ignored. A beat with
+``sym_start`` while a block is still short of 128 beats discards the short
+block and raises CAPTURE_ERROR.
+
+When a block starts, its bank is chosen as follows:
+
+1. never the bank that the engine reads
+2. otherwise the bank that does not hold the newest complete block, so that
+   the newest complete block survives
+3. bank A when both banks are empty
+
+A complete block is fresh until the engine takes it or discards it. The
+engine takes the newest fresh block. A new block can therefore overwrite an
+older complete block in the other bank.
+
+5.2 Acquisition
+---------------
+
+Acquisition waits for a fresh block and takes it. It runs the coarse passes
+back to back over the block and waits until the coarse peak is final,
+because the zoom frequencies depend on it. It then runs the zoom passes back
+to back and searches for the sidelobe by reading the coarse metrics back
+from SRAM during the zoom passes.
+
+A locked acquisition drives the estimate onto ``est_offset``, raises
+``est_lock`` with an ``est_valid`` strobe, raises the events ESTIMATE and
+LOCK_GAINED, and enters tracking. A failed acquisition raises ACQ_FAILED,
+gives no strobe, and acquisition starts again on the next block.
+
+5.3 Tracking
+------------
+
+For each fresh block, tracking waits until the previous update has finished,
+runs one lane-0 pass at the current estimate, and updates the estimate
+(section 3.7). An update gives an ``est_valid`` strobe with the new
+``est_offset`` and raises ESTIMATE. A block that completes while a pass runs
+waits in the other bank and is processed next. Only the newest such block is
+kept.
+
+When M < TRACK_MIN, ``est_lock`` falls, no estimate is issued, LOCK_LOST is
+raised and the engine returns to acquisition.
+
+5.4 Decisions
+-------------
+
+Entering tracking, a failed acquisition and a lost lock are decisions. At a
+decision, all fresh blocks that completed before it are discarded. Only
+blocks whose last beat arrives after the decision are used. A block left
+over from acquisition therefore cannot delay the first tracking estimate.
+
+5.5 Enable
+----------
+
+The engine runs only while CONTROL.ENABLE is 1. Clearing ENABLE aborts all
+work. The engine returns to idle, capture stops and forgets both banks, and
+``est_lock`` falls with no event and no strobe. ``est_offset`` keeps its
+value. Setting ENABLE again starts a new acquisition on the next block that
+starts after it.
+
+5.6 Results
+-----------
+
+The engine keeps the coarse and zoom peak, the peak metric and the sidelobe
+metric of the last acquisition, locked or failed, and the magnitude M of the
+last tracking pass. They are read through PEAK, PEAK_METRIC, SIDELOBE_METRIC
+and TRACK_MAGNITUDE.
+
+--------
+6. Units
+--------
+
+Each unit below is one module, and each module is one file. The cell counts
+are planning figures, which the first synthesis replaces (section 13).
+
+=================  ==============================================  ==========
+Module             Contents                                        Cells
+=================  ==============================================  ==========
+``foe_capture``    port register, block framing, replica read,     3,000
+                   strip, bank write
+``foe_broadcast``  bank read, 192-bit read register, symbol        1,200
+                   select, broadcast register
+``foe_lane``       frequency and phase registers, quarter-wave     4,500 each
+                   table, operand register, eight 6 x 8
+                   multipliers, four 24-bit sums, result register
+``foe_metric``     requantizer, squares, saturating sum, pairing   5,000
+                   register, peak and sidelobe search
+``foe_refine``     segment differences, CORDIC, unwrap, slope,     3,500
+                   estimate update, output registers
+``foe_sequencer``  acquisition and tracking control, pass          1,500
+                   schedule, lock decision, event counts
+``foe_registers``  AXI4-Lite slave, registers, SRAM windows,       2,500
+                   interrupt
+wrappers           ``foe_sram_*``, ``foe_clock_gate``,             small
+                   ``foe_reset_sync``
+=================  ==============================================  ==========
+
+At eight lanes the planned total is about 52,700 cells.
+
+------------------------
+7. Pipeline and schedule
+------------------------
+
+7.1 Passes
+----------
+
+A pass reads the 128 words of one bank, one word every eight cycles, and
+broadcasts one symbol a cycle. Its stages are the SRAM read, the read
+register, the symbol select into the broadcast register, the broadcast to
+the operand register of each lane, and inside the lane the table lookup
+(aligned with the operand), the multiplies, the pairwise sums and the
+accumulation. The phase accumulator and the sums each close in one cycle.
+The broadcast stage has a whole cycle for its wire because it fans out to
+all lanes.
+
+Passes of one sweep run back to back, and a pass occupies 1,024 cycles. At
+the last symbol of a pass each lane moves its sums into its result register
+and starts the next pass from zero. The result registers shift along a chain
+from lane LANES-1 to lane 0 and into the metric unit during the next pass.
+The metric unit stores two metrics a word in hypothesis order. An even
+hypothesis waits in a pairing register for its odd partner, across a pass
+boundary when LANES is odd, because the metric SRAM has no write mask.
+
+7.2 Acquisition time
+--------------------
+
+The acquisition time runs from the last beat of the acquired block to the
+first ``est_valid``, and it must be at most 35,500 cycles. Its bound is the
+sum of the following parts:
+
+* a start of 6 cycles, for the bank hand-over (2) and the read to the lane
+  operand (4)
+* 1,024 cycles for each coarse and zoom pass
+* a gap of at most 40 cycles between the last coarse symbol and the first
+  zoom symbol, for the lane pipeline, the result chain of LANES registers,
+  the metric pipeline and the final peak
+* a drain of at most 40 cycles after the last zoom symbol, for the same
+  pipeline, the lock decision and the output registers
+
+The sidelobe search reads 128 words during the zoom passes and adds no time.
+The bound for each lane count is derived in the table below.
+
+=====  ======  ====  ======  =========  ===========================
+LANES  Coarse  Zoom  Passes  Bound      Against 35,500 cycles
+=====  ======  ====  ======  =========  ===========================
+6      43      3     46      47,190     misses
+7      37      3     40      41,046     misses
+8      32      2     34      34,902     meets with 598 to spare
+9      29      2     31      31,830     meets with 3,670 to spare
+10     26      2     28      28,758     meets with 6,742 to spare
+=====  ======  ====  ======  =========  ===========================
+
+Only 8, 9 and 10 lanes meet the bound, which is why section 13 chooses among
+them.
+
+7.3 Tracking latency
+--------------------
+
+In tracking, ``est_valid`` must follow the last beat of a block within 1,100
+cycles. The last beat is counted at the clock edge at which it is on the
+``sym_*`` ports. The budget is derived in the following table.
+
+==================================================  ======  =============
+Step                                                Cycles  Running total
+==================================================  ======  =============
+Block complete, bank handed over                    2       2
+Read, select, broadcast to the lane operand         4       6
+Symbols 1 to 1,023                                  1,023   1,029
+Lane pipeline to the last running sum               4       1,033
+Refinement, last sample to the result (at most)     30      1,063
+Estimate output registers                           1       1,064
+==================================================  ======  =============
+
+The margin is 36 cycles. The refinement works on segments 0 to 14 while the
+pass runs.
+
+The bound holds for a block that starts at least 1,200 cycles after the
+start of the previous block, when the previous block arrived without gaps.
+The previous update is then finished at most 127 + 1,064 = 1,191 cycles
+after the previous start. The new pass can begin 129 cycles after its own
+start at the earliest. A spacing of 1,062 cycles would suffice, and 1,200
+leaves 138 cycles. A block that arrives closer waits for the previous
+update, and its estimate can leave later (about 1,750 cycles for two blocks
+200 cycles apart).
+
+-----------
+8. Memories
+-----------
+
+The block holds the eight macros listed below, each behind a wrapper with
+its own clock gate, so that a macro is clocked only when it is accessed.
+
+=========================  ===================  =====  ===========================
+Use                        Macro                Count  Wrapper
+=========================  ===================  =====  ===========================
+Replica                    ``fakeram7_256x32``  1      ``foe_sram_256x32``
+Capture bank A (SRAM 0-2)  ``fakeram7_128x64``  3      ``foe_sram_128x64``
+Capture bank B (SRAM 3-5)  ``fakeram7_128x64``  3      ``foe_sram_128x64``
+Metric                     ``fakeram_256x64``   1      ``foe_sram_256x64``
+=========================  ===================  =====  ===========================
+
+The word layouts are as follows:
+
+* Replica word {sequence, beat} holds the quadrants of one beat. Bits
+  [4s+1:4s] are q of symbol s in polarization X, and bits [4s+3:4s+2] are q
+  of symbol s in polarization Y. Address bit 7 selects the sequence.
+* Capture SRAM j of a bank holds bits [64j+63:64j] of the 192-bit stripped
+  beat, in the layout of ``sym_data``. The word address is the beat.
+* Metric word w holds the metric of the even hypothesis in bits [31:0] and
+  of the odd one in bits [63:32]. Coarse hypothesis h is in word h >> 1 and
+  zoom hypothesis z in word 128 + (z >> 1). Words 136 to 255 are unused.
+
+Writes have no mask. A read returns the old content of the addressed word
+after the clock edge, and the read data hold until the next access. The
+macros start with unknown content. A bank is three SRAMs written together,
+192 bits a beat. The SRAMs are single-ported. A block is therefore read only
+after its last beat is written, and a bank that is being read is never
+written. Replica word 0 of the selected sequence is read ahead and held, so
+that the first beat of a block does not wait for the replica SRAM.
+
+The ASAP7 SRAM views are typical only. Sign-off derates them by 10%, and
+figures that rest on them are estimates.
+
+---------------------------
+9. Clocks, resets and modes
+---------------------------
+
+9.1 Clocks
+----------
+
+The block has the two clocks listed below. The uncertainty is 28 ps for
+setup and 8 ps for hold.
+
+============  ============  =================  =====  ========
+Clock         Port          Functional period  Shift  Pin edge
+============  ============  =================  =====  ========
+``core_clk``  ``core_clk``  0.941176 ns        10 ns  south
+``axi_clk``   ``axi_aclk``  1.882353 ns        10 ns  north
+============  ============  =================  =====  ========
+
+``axi_aclk`` is divided from ``core_clk`` outside the block, and each of its
+rising edges is a ``core_clk`` rising edge. Both clocks are created from
+time zero, and all paths between them are timed as synchronous paths. No
+synchronizer sits between them.
+
+9.2 Resets
+----------
+
+Each domain has its own active-low reset from an asynchronous source.
+
+``core_rst_n`` passes a two-flop synchronizer on ``core_clk`` that asserts
+and releases synchronously. Its output is stretched so that the internal
+core reset lasts at least 3 core cycles, and while it is asserted all root
+clock gates are forced open. The enable flops of the root gates are set at
+the first reset edge, and the gated flops then see at least two reset edges,
+so that no flop behind a closed gate keeps its state. Core flops use
+synchronous reset or none, because the ASAP7 scan flops have no asynchronous
+reset.
+
+``axi_aresetn`` passes a two-flop synchronizer on ``axi_clk`` that asserts
+asynchronously and releases after two ``axi_clk`` edges. The AXI flops reset
+synchronously from its output. The VALID and READY outputs are ANDed with
+its output, so that they fall as soon as ``axi_aresetn`` falls and stay low
+until the first ``axi_clk`` edge after the release has passed. A reset pulse
+of one cycle therefore cannot let a transfer be accepted and lost, and no
+stale RVALID can reappear.
+
+A core reset alone returns the engine to idle and clears the estimate
+outputs and the core results. The engine starts again if ENABLE is still 1.
+An AXI reset alone returns the registers to their reset values, which clears
+ENABLE and stops the engine. The outcome of each at the ports and registers
+is given in the interface specification.
+
+9.3 Events across the domains
+-----------------------------
+
+The core keeps a 2-bit wrapping count for each of the five events, because
+two events of a kind can fall within one AXI cycle. The AXI side adds the
+difference to its counters and interrupt status. While either domain is in
+reset, and in the first AXI cycle after, the AXI side only copies the
+counts, so a reset raises no event.
+
+9.4 Modes
+---------
+
+The block has the two modes listed below.
+
+=========  ===========  =============  ==================================
+Mode       ``scan_en``  ``test_mode``  Clocks
+=========  ===========  =============  ==================================
+``func``   0            0              0.941176 ns and 1.882353 ns
+``shift``  1            1              10 ns on both
+=========  ===========  =============  ==================================
+
+``test_mode`` holds both internal resets inactive, including the
+asynchronous clear of the AXI reset synchronizer. ``scan_en`` drives the
+test enable of all clock gates.
+
+-------------------------
+10. Scan and power intent
+-------------------------
+
+10.1 Clock gating
+-----------------
+
+Idle power is the main power risk, because the block idles between training
+blocks once it is locked. A root clock gate (``foe_clock_gate``, an ICG
+cell) sits near the root of the core tree for each of capture, broadcast,
+each lane, metric and refinement. Each enable comes from a flop set one
+cycle ahead, so that it settles early in the cycle. Synthesis infers the
+leaf gates. The sequencer and the AXI domain have no root gate.
+
+The port register is the exception to early enables, because a valid-only
+bus gives no warning of a block. Its valid and start bits are not gated. Its
+192 data bits load only while ``sym_valid`` is 1, through a leaf gate. With
+380 ps of input delay and 28 ps of uncertainty in a 941 ps cycle, about 533
+ps remain for that enable path, and about 500 ps after the setup of the gate
+and its earlier clock. The capture root gate opens from the registered
+valid, and the replica word 0 is read ahead (section 8).
+
+An idle lane keeps its operand register closed, so its multipliers see no
+toggles. In tracking only lane 0 runs. Between training blocks in tracking
+only the valid and start bits of the port register, the sequencer and the
+AXI domain are clocked.
+
+The power targets are listed below. Each figure comes from a testbench
+workload on the final netlist at the typical corner.
+
+===========================================  =========================
+Target                                       Limit
+===========================================  =========================
+Idle standard-cell power                     15% of acquisition power
+Tracking power                               35% of acquisition power
+Flops behind clock gates                     at least 92%
+===========================================  =========================
+
+The workloads are acquisition (from the first pass to the estimate),
+tracking (from the first beat of a block to its estimate, capture included)
+and idle (at least 2,000 cycles locked with no symbols).
+
+10.2 Scan
+---------
+
+The flops are swapped to scan flops after the floorplan and stitched by
+location after a first placement into 16 balanced chains, from
+``scan_in[k]`` to ``scan_out[k]``. No chain changes clock. The AXI-domain
+flops take the highest-numbered chains, as many as their share of all flops
+gives and at least one, and the core flops fill the rest. Chains of one
+domain differ in length by at most one flop. The two flops of the AXI reset
+synchronizer have an asynchronous clear and stay out of the chains, and no
+chain ends on the first stage of a synchronizer. ``scan_out`` is tied low in
+the RTL until the chains are stitched.
+
+-------------
+11. Floorplan
+-------------
+
+11.1 Outline
+------------
+
+The outline is a 3:2 rectangle at 54% starting utilization. It is computed
+again from the first synthesis and frozen at RTL freeze. The macro area
+comes from the macros listed below.
+
+=====================  ===============  =====  ===========
+Macro                  Size (um)        Count  Area (um2)
+=====================  ===============  =====  ===========
+``fakeram7_128x64``    16.72 x 21.60    6      2,166.9
+``fakeram7_256x32``    8.36 x 42.00     1      351.1
+``fakeram_256x64``     16.72 x 42.00    1      702.2
+Total                                   8      3,220.3
+=====================  ===============  =====  ===========
+
+With about 6,500 um2 of standard cells at the planned 52,700 cells, the core
+needs (6,500 + 3,220) / 0.54 = 18,000 um2. A 3:2 rectangle of that area is
+164.3 um by 109.5 um, which is rounded to 165 um by 110 um (53.6%). The die
+adds a margin of 2.16 um, eight rows, on each side of the core.
+
+11.2 Regions
+------------
+
+The data flow runs from west to east through the regions listed below.
+
+=====================  ===============  ==================================================
+Region                 Place            Contents
+=====================  ===============  ==================================================
+Capture                x 0 to 65 um     port channel along the west edge, both banks as
+                                        columns in the north, strip and bank write in the
+                                        channel between the banks, replica at the south
+                                        end of that channel
+Lanes                  x 65 to 135 um   LANES lanes in two columns, broadcast register on
+                                        the west side at mid-height, lane 0 nearest the
+                                        east
+Metric and refinement  x 135 to 165 um  metric SRAM in the south-east corner with its
+                                        pins facing west, refinement beside the estimate
+                                        pins
+Control                north band       sequencer and register file beside the AXI pins
+=====================  ===============  ==================================================
+
+At eight lanes the lanes hold about 4,440 um2 of cells in 7,700 um2, which
+is 58%. That lies above the block average because the capture region holds
+the macros, their halos and the channels.
+
+11.3 Capture region
+-------------------
+
+A single west column of the replica and bank A would hold 42 + 3 x 21.6 =
+106.8 um of macros, 112.8 um with halos, in a core 110 um high, and would
+leave the 194 symbol pins facing macros. The capture region is therefore
+laid out across. The channels below are measured between macro edges and
+include the halos, and the table derives the width of the region.
+
+==============================================  ==========
+Item, from the west edge of the core            Width (um)
+==============================================  ==========
+Port channel for the port register              8.00
+Bank A column, pins facing east                 16.72
+Channel between the banks                       16.00
+Bank B column, pins facing west                 16.72
+Halo east of bank B                             2.00
+Space before the lanes                          5.56
+Total                                           65.00
+==============================================  ==========
+
+A bank column is 3 x 21.6 = 64.8 um high and stands against the north edge
+of the core. Both banks face the channel between them, which carries the
+strip, the bank write and the broadcast read. The replica sits at the south
+end of that channel, centred in it, and is 42 um high, so no column holds
+more than 65 um of macros. The replica pins face west, toward the free area
+below bank A.
+
+Each macro keeps a halo of 2 um. Beyond the halo, a further 3 um along the
+pin edge of each macro is kept free of cells at global placement, for hold
+buffers and pin access, because the SRAM inputs need about 50 ps of hold at
+all corners. Five hold buffers on each of the 438 inputs of the two banks
+take about 2,200 delay cells of 0.058 um2, or 128 um2 of the 1,037 um2 of
+channel beside them.
+
+11.4 Pins
+---------
+
+The pins lie on the four edges as listed below, on M4 on the west and east
+edges and on M5 on the north and south edges, both at a pitch of 0.048 um.
+
+=====  ===========  ====  ===========================================  =========
+Edge   Length (um)  Pins  Ports                                        um a pin
+=====  ===========  ====  ===========================================  =========
+West   110          194   ``sym_valid``, ``sym_start``, ``sym_data``   0.57
+East   110          26    ``est_valid``, ``est_lock``, ``est_offset``  4.23
+North  165          115   ``s_axi_*`` (112), ``irq``, ``axi_aclk``,    1.43
+                          ``axi_aresetn``
+South  165          36    ``core_clk``, ``core_rst_n``, ``scan_en``,   4.58
+                          ``test_mode``, ``scan_in``, ``scan_out``
+=====  ===========  ====  ===========================================  =========
+
+The densest edge, the west, has about 11 tracks for each pin.
+
+11.5 Power grid and IR drop
+---------------------------
+
+Signals route on M1 to M7. The supply mesh of VDD and VSS lies on M8 and M9,
+and the block's supply pins are its M9 straps. Both layers carry straps 1.6
+um wide, with a VDD and a VSS strap in every 10.8 um. Via stacks join the
+mesh to the M1 and M2 rails and to the M4 supply pins of the SRAMs. The
+static drop must stay within 2.5% of the supply on each rail, measured from
+the M9 pins, with 2.5 mW added for each SRAM as if it were accessed every
+cycle (20 mW in all). The drop of the chip grid above the M9 pins adds to
+this share.
+
+11.6 Clock tree
+---------------
+
+``core_clk`` enters at the middle of the south edge, and its root gates
+stand near the centre of the die. ``axi_aclk`` enters on the north edge. The
+targets are listed below.
+
+================================  ==========
+Target                            Limit
+================================  ==========
+Insertion delay, ``core_clk``     350 ps
+Insertion delay, ``axi_clk``      420 ps
+Skew, each clock                  80 ps
+================================  ==========
+
+The ``axi_clk`` tree is balanced to the mean arrival of the ``core_clk``
+tree at the crossing registers, so that hold repair stays small. Port
+budgets count from the mean clock arrival at the registers, and insertion
+delay cancels out of them. The port registers must stay within the sign-off
+window of that mean.
+
+11.7 Threshold voltage
+----------------------
+
+Cells are LVT, with SLVT swapped in on critical paths only. SLVT cells must
+be at most 28% of the placed standard cells, not counting fill, tap and
+decap cells.
+
+---------------------
+12. Verification plan
+---------------------
+
+The self-checking top-level testbench compares the block with the reference
+model and runs on the RTL and on the netlists. Each run is selected by name,
+ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The runs and
+what each covers are listed below.
+
+==============  ===========================================================
+Run             Covers
+==============  ===========================================================
+``workload``    sustained acquisition and then tracking, the acquisition
+                time (figure ``acq_cycles``) and the activity for power
+``track_gaps``  tracking with gaps of 0, 1, 2 and many cycles between blocks,
+                two blocks 200 cycles apart, and the tracking latency (figure
+                ``track_latency_cycles``, the largest over blocks that meet
+                the spacing of section 7.3)
+``edges``       offsets near +6.0% and -6.0%, with the peak in the last and
+                the first coarse pass
+``fullscale``   full-scale input at the reset shift, and a smaller shift at
+                which the requantizer saturates
+``capture``     short, long, gapped and back-to-back blocks, beats without a
+                start, and events on consecutive core cycles
+``core_reset``  core reset alone in mid-traffic at both phases of
+                ``axi_aclk``, a one-cycle pulse, an access in the first cycle
+                after, and a reset during a locked idle with closed gates
+``axi_reset``   AXI reset alone in mid-traffic with responses pending and a
+                request waiting, a one-cycle pulse, and an access in the first
+                cycle after
+``registers``   every register and both windows, requests that meet on one
+                address or SRAM, SLVERR while the engine runs, byte strobes
+``lock_loss``   a carrier jump in tracking that loses the lock and
+                re-acquires, and a failed acquisition that retries
+``backlog``     blocks arriving during acquisition are discarded, and the
+                first tracking estimates meet the latency
+``idle``        at least 2,000 cycles locked with no symbols and then one
+                block, which is the idle power workload
+==============  ===========================================================
+
+The checks outside the testbench are listed below.
+
+=======================================  ==================================================
+Check                                    Covers
+=======================================  ==================================================
+``scripts/lane_sweep.sh``                the model against the RTL elaborated at each lane
+                                         count from 6 to 10
+``scripts/check_floorplan.py``           utilization, keep-outs, pin sides, macro
+                                         orientation, scan chains and routing layers of the
+                                         placed design against this specification
+Scan shift simulation                    a pattern shifted through every chain
+Four-state simulation                    no control output unknown after reset
+Power ratios                             the targets of section 10.1 from the three
+                                         workloads
+Sign-off                                 the testbench on RTL and netlists, coverage,
+                                         mutants, equivalence, crossings, timing in both
+                                         modes at SS and FF, power grid, IR drop, DRC and
+                                         LVS
+=======================================  ==================================================
+
+----------------------------------
+13. Lane count and first synthesis
+----------------------------------
+
+13.1 Rule
+---------
+
+The first synthesis runs at ``LANES`` = 8. From its total cell count N8 and
+the cell count L of one lane, the count at n lanes is taken as N8 + (n - 8)
+L. ``LANES`` is set to the value among 8, 9 and 10 whose count lies nearest
+50,000, and a tie goes to the smaller value. Values 6 and 7 are excluded
+because they miss the acquisition bound of section 7.2. The chosen value is
+synthesized, its figures are recorded in runs/, and the outline of section
+11.1 is computed again from them.
+
+13.2 First synthesis figures
+----------------------------
+
+The figures of the first synthesis are entered in the table below. Until
+that run is recorded, every entry reads "to be measured".
+
+========================================  =================
+Figure                                    Value
+========================================  =================
+Standard cells at 8 lanes (N8)            to be measured
+Cells of one lane (L)                     to be measured
+Projected cells at 9 and 10 lanes         to be measured
+Chosen ``LANES``                          to be measured
+Standard cells at the chosen count        to be measured
+Standard-cell area (um2)                  to be measured
+Flops, and share behind clock gates       to be measured
+Outline at 54% (um x um)                  to be measured
+========================================  =================
