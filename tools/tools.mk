@@ -1,0 +1,34 @@
+# ==============================================================================
+# tools.mk
+# Tool commands for synthesis, layout and equivalence
+# ==============================================================================
+
+# gatesyn for synthesis, laypnr for the layout stages, eqcheck for equivalence.
+SYNTHESIS   = gatesyn
+LAYOUT      = laypnr
+EQUIVALENCE = eqcheck
+
+# run_synthesis: netlist, hints and report into SYNTH_DIR
+define run_synthesis
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-040|wns|tns" $(SYNTH_DIR)/synth.log
+endef
+
+# report_units: cells and area of each kept module
+define report_units
+	@awk '/^=== / { unit = $$2 } / cells$$/ && unit { printf "%-24s %8d cells %10.1f um2\n", unit, $$1, $$2; unit = "" }' \
+	    $(SYNTH_DIR)/synth.log
+endef
+
+# run_layout STAGE: one flow script, its log beside the results
+define run_layout
+	@mkdir -p $(LOG_DIR)
+	$(LAYOUT) -exit flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
+	@tools/log_excerpt.sh $(LOG_DIR)/$(1).log
+endef
+
+# run_equivalence NETLIST: the netlist, scan outputs taken off, against the RTL
+define run_equivalence
+	tools/equivalence.sh $(1)
+endef
