@@ -1,0 +1,121 @@
+# ==============================================================================
+# Makefile
+# Synthesis, layout stages and checks for falcon_foe
+# ==============================================================================
+
+include flow/config.mk
+include tools/tools.mk
+
+SHELL        = /bin/bash
+.SHELLFLAGS  = -o pipefail -c
+.SECONDEXPANSION:
+.SECONDARY:
+
+# LANES overrides the RTL's default lane count, for trial synthesis only.
+export LANES              ?=
+BUILD                      = build/$(DESIGN_NAME)$(if $(LANES),_lanes$(LANES))
+
+export RTL_FILES          ?= $(shell sed -e 's://.*::' rtl/files.f)
+export SDC_FILE            = constraints/falcon_foe_func.sdc
+SDC_FILES                  = $(SDC_FILE) constraints/falcon_foe_ports.sdc
+export SYNTH_DIR           = $(BUILD)/synth
+export SYNTH_NETLIST       = $(SYNTH_DIR)/$(DESIGN_NAME).v
+export SYNTH_KEEP_MODULES  = 0
+export RESULTS_DIR         = $(BUILD)
+export LOG_DIR             = $(BUILD)/logs
+
+STAMPS                     = $(BUILD)/stamps
+LAYOUT_TCL                 = flow/libraries.tcl flow/checks.tcl
+SIGNOFF                    = signoff/$(DESIGN_NAME).toml
+
+.PHONY: all synth floorplan place ci equivalence early check-floorplan lanes units clean FORCE
+all: place
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs or its settings changes.
+# Each stamp holds a hash of them and is rewritten only when that hash moves.
+inputs_synth        = $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
+inputs_floorplan    = $(SYNTH_NETLIST) flow/floorplan.tcl $(SDC_FILES) $(LAYOUT_TCL)
+inputs_scan_swap    = $(BUILD)/floorplan.odb flow/scan_swap.tcl $(LAYOUT_TCL)
+inputs_power_grid   = $(BUILD)/scan_swap.odb flow/power_grid.tcl $(LAYOUT_TCL)
+inputs_global_place = $(BUILD)/power_grid.odb flow/global_place.tcl $(SDC_FILES) $(LAYOUT_TCL)
+inputs_scan_stitch  = $(BUILD)/global_place.odb flow/scan_stitch.tcl $(SDC_FILES) $(LAYOUT_TCL)
+inputs_detail_place = $(BUILD)/scan_stitch.odb flow/detail_place.tcl $(SDC_FILES) $(LAYOUT_TCL)
+
+libraries             = TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES NUM_CORES
+settings_synth        = LANES LIB_FILES DONT_USE_CELLS CLOCK_GATE_CELL NUM_CORES
+settings_floorplan    = $(libraries) CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE \
+                        MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MACRO_PIN_KEEPOUT \
+                        CAPTURE_WIDTH WEST_CHANNEL BANK_CHANNEL BANK_A_MACROS BANK_B_MACROS \
+                        REPLICA_MACRO METRIC_MACRO IO_PLACER_H IO_PLACER_V TAP_CELL_NAME TAPCELL_DISTANCE
+settings_scan_swap    = $(libraries) SCAN_EXCLUDE
+settings_power_grid   = $(libraries) PDN_STRAP_PITCH PDN_MESH_WIDTH PDN_MESH_PITCH PDN_PIN_LAYER
+settings_global_place = $(libraries) DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                        CLOCK_WIRE_LAYER
+settings_scan_stitch  = $(libraries) SCAN_CHAINS
+settings_detail_place = $(settings_global_place) TAP_CELL_NAME
+
+STAGES = floorplan scan_swap power_grid global_place scan_stitch detail_place
+
+$(addprefix $(STAMPS)/,$(addsuffix .hash,synth $(STAGES))): $(STAMPS)/%.hash: $$(inputs_$$*) FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(inputs_$*)"; $(foreach v,$(settings_$*),echo '$(v)=$($(v))';) cat $(inputs_$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* inputs changed"; fi
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.hash
+	$(run_synthesis)
+
+$(STAGES:%=$(BUILD)/%.odb): $(BUILD)/%.odb: $(STAMPS)/%.hash
+	$(call run_layout,$*)
+
+$(BUILD)/floorplan.def: $(BUILD)/floorplan.odb
+$(BUILD)/detail_place.def $(BUILD)/detail_place.v: $(BUILD)/detail_place.odb
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/detail_place.odb
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+equivalence: $(BUILD)/detail_place.v
+	$(call run_equivalence,$<)
+
+early: $(BUILD)/detail_place.def
+	signoff run $(SIGNOFF) -j $(NUM_CORES) --early $<
+
+check-floorplan: $(BUILD)/floorplan.def $(BUILD)/detail_place.def
+	python3 scripts/check_floorplan.py --config flow/config.mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	    --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/detail_place.def --chains $(BUILD)/scan_chains.txt
+
+# Every step runs, and the target fails if any of them did.
+ci:
+	status=0; \
+	signoff run $(SIGNOFF) -j $(NUM_CORES) --only lock,design,bench --out build/ci/function || status=1; \
+	$(MAKE) -k place equivalence early check-floorplan || status=1; \
+	exit $$status
+
+# cells at each lane count the plan allows
+lanes:
+	for count in 6 7 8 9 10; do $(MAKE) synth LANES=$$count || exit 1; done
+
+# cells by unit, from a run that keeps the modules
+units: SYNTH_DIR = $(BUILD)/units
+units: SYNTH_KEEP_MODULES = 1
+units:
+	$(run_synthesis)
+	$(report_units)
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:
+include flow/backend.mk

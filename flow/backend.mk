@@ -1,0 +1,148 @@
+# ==============================================================================
+# backend.mk
+# Clock tree, routing, finishing and hand-off views
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Settings: corners
+# ------------------------------------------------------------------------------
+
+export BACKEND_THREADS          = 6
+export CORNERS                  = SS FF
+export SS_LIB_FILES             = $(LIB_FILES)
+export FF_LIB_FILES             = $(subst _SS_,_FF_,$(LIB_FILES))
+export RCX_RULES                = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ------------------------------------------------------------------------------
+# Settings: clock tree
+# ------------------------------------------------------------------------------
+
+export BACKEND_HOOKS            = tools/backend_hooks.tcl
+export CTS_ROOT_GATES           = u_capture_gate.u_cell u_broadcast_gate.u_cell u_metric_gate.u_cell \
+                                  u_refine_gate.u_cell g_lane*.u_gate.u_cell
+export CTS_ROOT_BUFFER          = BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS              = BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW             = 50
+export CTS_BALANCE_BUFFER       = BUFx4f_ASAP7_75t_L
+export CTS_BALANCE_LIMIT        = 6
+export MIN_CLOCK_LAYER          = M4
+export SETUP_MARGIN             = 0
+export HOLD_MARGIN              = 10
+
+# ------------------------------------------------------------------------------
+# Settings: routing
+# ------------------------------------------------------------------------------
+
+export ROUTING_ADJUSTMENT       = 0.25
+export ROUTE_SEED               = 0
+
+# ------------------------------------------------------------------------------
+# Settings: ECO
+# ------------------------------------------------------------------------------
+
+export ECO_SETUP_MARGIN         = 0
+export ECO_HOLD_MARGIN          = 0
+export ECO_SPEF_DIR            ?=
+
+# ------------------------------------------------------------------------------
+# Settings: finishing and views
+# ------------------------------------------------------------------------------
+
+export FILL_CELLS               = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+                                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+export KLAYOUT_TECH             = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS_FILES           = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                                  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export EMPTY_GDS_CELLS          = fakeram.*
+export VIEWS_DIR                = $(BUILD)/views
+export VIEWS_MAIN_CORNER        = SS
+export VIEWS_MODES              = func constraints/falcon_foe_func.sdc shift constraints/falcon_foe_shift.sdc
+
+# ------------------------------------------------------------------------------
+# Settings: clock report
+# ------------------------------------------------------------------------------
+
+export CLOCK_INSERTION_LIMITS   = core_clk 350 axi_clk 420
+export CLOCK_SKEW_LIMIT         = 80
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+BACKEND_STAGES = clock_tree global_route detail_route eco finish
+BACKEND_TCL    = flow/corners.tcl flow/checks.tcl
+BACKEND_SDC    = $(wildcard constraints/*.sdc)
+VIEW_LIBS      = $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib $(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib
+PYTHON_EXE    ?= python3
+
+.PHONY: cts route eco final gds views clock-report
+
+inputs_clock_tree   = $(BUILD)/detail_place.odb flow/clock_tree.tcl $(BACKEND_HOOKS) $(BACKEND_SDC) $(BACKEND_TCL)
+inputs_global_route = $(BUILD)/clock_tree.odb flow/global_route.tcl $(BACKEND_SDC) $(BACKEND_TCL)
+inputs_detail_route = $(BUILD)/global_route.odb flow/detail_route.tcl $(BACKEND_SDC) $(BACKEND_TCL)
+inputs_eco          = $(BUILD)/detail_route.odb flow/eco.tcl $(BACKEND_SDC) $(BACKEND_TCL)
+inputs_finish       = $(BUILD)/eco.odb flow/finish.tcl $(BACKEND_TCL)
+inputs_gds          = $(BUILD)/final.def flow/gds_merge.py
+inputs_views        = $(BUILD)/final.odb flow/views.tcl $(BACKEND_SDC) $(BACKEND_TCL)
+
+corners               = TECH_LEF SC_LEF ADDITIONAL_LEFS CORNERS SS_LIB_FILES FF_LIB_FILES BACKEND_THREADS
+settings_clock_tree   = $(corners) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
+                        CLOCK_WIRE_LAYER CTS_ROOT_GATES CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW \
+                                  CTS_BALANCE_BUFFER CTS_BALANCE_LIMIT SETUP_MARGIN HOLD_MARGIN
+settings_global_route = $(corners) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
+                        CLOCK_WIRE_LAYER ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN
+settings_detail_route = $(corners) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_SEED RCX_RULES
+settings_eco          = $(corners) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
+                        ROUTE_SEED RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SPEF_DIR
+settings_finish       = $(corners) FILL_CELLS TAP_CELL_NAME
+settings_gds          = TECH_LEF SC_LEF ADDITIONAL_LEFS KLAYOUT_TECH CELL_GDS_FILES EMPTY_GDS_CELLS
+settings_views        = TECH_LEF SC_LEF ADDITIONAL_LEFS SS_LIB_FILES FF_LIB_FILES BACKEND_THREADS \
+                        RCX_RULES FILL_CELLS TAP_CELL_NAME VIEWS_DIR VIEWS_MAIN_CORNER VIEWS_MODES
+
+$(addprefix $(STAMPS)/,$(addsuffix .hash,$(BACKEND_STAGES) gds views)): $(STAMPS)/%.hash: $$(inputs_$$*) FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(inputs_$*)"; $(foreach v,$(settings_$*),echo '$(v)=$($(v))';) cat $(inputs_$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* inputs changed"; fi
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+$(patsubst %,$(BUILD)/%.odb,$(filter-out finish,$(BACKEND_STAGES))): $(BUILD)/%.odb: $(STAMPS)/%.hash
+	$(call run_layout,$*)
+	@grep -E "^(clock|drc|eco):|^slack " $(LOG_DIR)/$*.log || true
+
+$(BUILD)/final.odb: $(STAMPS)/finish.hash
+	$(call run_layout,finish)
+	@grep -E "^fill:" $(LOG_DIR)/finish.log
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+$(BUILD)/final.gds: $(STAMPS)/gds.hash
+	@mkdir -p $(LOG_DIR)
+	$(PYTHON_EXE) flow/gds_merge.py $(BUILD)/final.def $@ > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	@grep "^gds:" $(LOG_DIR)/gds.log
+
+# Each corner's views come from a session of their own, so that no timing
+# of the other corner leaks into its model.
+$(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib: export VIEW_CORNER = SS
+$(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib: export VIEW_CORNER = FF
+$(VIEW_LIBS): LOG_DIR = $(BUILD)/logs/views_$(VIEW_CORNER)
+$(VIEW_LIBS): $(STAMPS)/views.hash
+	$(call run_layout,views)
+
+cts: $(BUILD)/clock_tree.odb
+route: $(BUILD)/detail_route.odb
+eco: $(BUILD)/eco.odb
+final: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v
+gds: $(BUILD)/final.gds
+views: $(BUILD)/final.odb $(BUILD)/final.gds $(VIEW_LIBS)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+clock-report: $(BUILD)/final.odb
+	@mkdir -p $(LOG_DIR)
+	$(LAYOUT) -exit scripts/clock_report.tcl > $(LOG_DIR)/clock_report.log 2>&1 || \
+	    { grep -E "^clock:|ERROR|^Error" $(LOG_DIR)/clock_report.log; cat $(BUILD)/reports/clock_report.txt; exit 1; }
+	@cat $(BUILD)/reports/clock_report.txt

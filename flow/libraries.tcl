@@ -1,0 +1,15 @@
+# ==============================================================================
+# libraries.tcl
+# Technology, cell and SRAM views for every stage
+# ==============================================================================
+
+set_thread_count $::env(NUM_CORES)
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}

@@ -1,0 +1,70 @@
+# ==============================================================================
+# views.tcl
+# Hand-off views of one corner
+# ==============================================================================
+
+set corner $::env(VIEW_CORNER)
+set ::env(CORNERS) $corner
+source flow/corners.tcl
+source flow/checks.tcl
+read_db $::env(RESULTS_DIR)/final.odb
+
+set views $::env(VIEWS_DIR)
+set name $::env(DESIGN_NAME)
+file mkdir $views
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The timing model is written from a copy of the constraints without their
+# driving cells, which would otherwise add the port driver's delay to every arc.
+proc strip_drivers {source folder} {
+    set file [open $source]
+    set lines [split [read $file] "\n"]
+    close $file
+    set target $folder/[file tail $source]
+    set kept {}
+    foreach line $lines {
+        if {[regexp {^\s*set_driving_cell\M} $line]} continue
+        if {[regexp {^(\s*source\s+)(constraints/\S+)(.*)$} $line -> head inner tail]} {
+            set line "$head[strip_drivers $inner $folder]$tail"
+        }
+        lappend kept $line
+    }
+    set file [open $target w]
+    puts -nonewline $file [join $kept "\n"]
+    close $file
+    return $target
+}
+
+set scratch $::env(RESULTS_DIR)/views_$corner
+file mkdir $scratch
+set ::clock_tree_built 1
+read_constraints [strip_drivers $::env(SDC_FILE) $scratch]
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Parasitics and timing model
+# ------------------------------------------------------------------------------
+
+set spef $views/${name}_$corner.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+report_corners
+
+write_timing_model -scene $corner -library_name ${name}_$corner $views/${name}_$corner.lib
+
+# ------------------------------------------------------------------------------
+# Abstract, netlist and constraints by mode
+# ------------------------------------------------------------------------------
+
+if {$corner eq $::env(VIEWS_MAIN_CORNER)} {
+    write_abstract_lef -bloat_occupied_layers $views/$name.lef
+    write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] $views/$name.v
+    foreach {mode sdc} $::env(VIEWS_MODES) {
+        read_sdc -mode $mode $sdc
+        write_sdc -mode $mode $views/${name}_$mode.sdc
+    }
+}
