@@ -618,10 +618,13 @@ Macro                  Size (um)        Count  Area (um2)
 Total                                   8      3,220.3
 =====================  ===============  =====  ===========
 
-With about 6,500 um2 of standard cells at the planned 52,700 cells, the core
-needs (6,500 + 3,220) / 0.54 = 18,000 um2. A 3:2 rectangle of that area is
-164.3 um by 109.5 um, which is rounded to 165 um by 110 um (53.6%). The die
-adds a margin of 2.16 um, eight rows, on each side of the core.
+The plan's estimate of about 6,500 um2 of standard cells at 52,700 cells
+gave a core of 165 um by 110 um. The first synthesis at the chosen lane count
+(section 13.2) measured 8,781.6 um2 of cells and SRAMs, so the core needs
+8,781.6 / 0.54 = 16,262 um2. As a 3:2 rectangle on whole rows and sites this
+is 156.06 um by 104.22 um (386 rows of 0.27 um). The die adds a margin of
+2.16 um, eight rows, on each side of the core, for 160.38 um by 108.54 um.
+This outline is the one frozen at RTL freeze.
 
 11.2 Regions
 ------------
@@ -631,14 +634,14 @@ The data flow runs from west to east through the regions listed below.
 =====================  ===============  ==================================================
 Region                 Place            Contents
 =====================  ===============  ==================================================
-Capture                x 0 to 65 um     port channel along the west edge, both banks as
+Capture                x 0 to 73 um     port channel along the west edge, both banks as
                                         columns in the north, strip and bank write in the
                                         channel between the banks, replica at the south
                                         end of that channel
-Lanes                  x 65 to 135 um   LANES lanes in two columns, broadcast register on
+Lanes                  x 73 to 128 um   LANES lanes in two columns, broadcast register on
                                         the west side at mid-height, lane 0 nearest the
                                         east
-Metric and refinement  x 135 to 165 um  metric SRAM in the south-east corner with its
+Metric and refinement  x 128 to 156 um  metric SRAM in the south-east corner with its
                                         pins facing west, refinement beside the estimate
                                         pins
 Control                north band       sequencer and register file beside the AXI pins
@@ -652,29 +655,36 @@ the macros, their halos and the channels.
 -------------------
 
 A single west column of the replica and bank A would hold 42 + 3 x 21.6 =
-106.8 um of macros, 112.8 um with halos, in a core 110 um high, and would
-leave the 194 symbol pins facing macros. The capture region is therefore
-laid out across. The channels below are measured between macro edges and
-include the halos, and the table derives the width of the region.
+106.8 um of macros in a core 104.22 um high, and would leave the 194 symbol
+pins facing macros. The capture region is therefore laid out across. The
+channels below are measured between macro edges and include the halos, and
+the table derives the width of the region.
 
 ==============================================  ==========
 Item, from the west edge of the core            Width (um)
 ==============================================  ==========
 Port channel for the port register              8.00
 Bank A column, pins facing east                 16.72
-Channel between the banks                       16.00
+Channel between the banks                       24.00
 Bank B column, pins facing west                 16.72
 Halo east of bank B                             2.00
 Space before the lanes                          5.56
-Total                                           65.00
+Total                                           73.00
 ==============================================  ==========
 
-A bank column is 3 x 21.6 = 64.8 um high and stands against the north edge
-of the core. Both banks face the channel between them, which carries the
-strip, the bank write and the broadcast read. The replica sits at the south
-end of that channel, centred in it, and is 42 um high, so no column holds
-more than 65 um of macros. The replica pins face west, toward the free area
-below bank A.
+A bank column is 3 x 21.6 + 2 x 1.08 = 66.96 um high and stands against the
+north edge of the core. The stacked SRAMs of a column keep a gap of 1.08 um,
+four rows, because the lowest M4 pin of an upper SRAM breaks the router's
+spacing rule against the obstruction of an abutting one (runs/r03). Both
+banks face the channel between them, which carries the strip, the bank write
+and the broadcast read. The replica sits at the south end of that channel,
+centred in it, and is 42 um high, so no column holds more than 67 um of
+macros. Because the measured core is 104.22 um high rather than the planned
+110 um, the replica and its halo reach 6.75 um above the foot of the bank
+columns. The channel is therefore 24 um wide rather than the plan's 16 um, so
+that 7.82 um remain on each side of the replica for the pins of the lowest
+bank SRAMs (runs/r04). The replica pins face west, toward the free area below
+bank A.
 
 Each macro keeps a halo of 2 um. Beyond the halo, a further 3 um along the
 pin edge of each macro is kept free of cells at global placement, for hold
@@ -692,11 +702,11 @@ edges and on M5 on the north and south edges, both at a pitch of 0.048 um.
 =====  ===========  ====  ===========================================  =========
 Edge   Length (um)  Pins  Ports                                        um a pin
 =====  ===========  ====  ===========================================  =========
-West   110          194   ``sym_valid``, ``sym_start``, ``sym_data``   0.57
-East   110          26    ``est_valid``, ``est_lock``, ``est_offset``  4.23
-North  165          115   ``s_axi_*`` (112), ``irq``, ``axi_aclk``,    1.43
+West   104          194   ``sym_valid``, ``sym_start``, ``sym_data``   0.54
+East   104          26    ``est_valid``, ``est_lock``, ``est_offset``  4.00
+North  156          115   ``s_axi_*`` (112), ``irq``, ``axi_aclk``,    1.36
                           ``axi_aresetn``
-South  165          36    ``core_clk``, ``core_rst_n``, ``scan_en``,   4.58
+South  156          36    ``core_clk``, ``core_rst_n``, ``scan_en``,   4.33
                           ``test_mode``, ``scan_in``, ``scan_out``
 =====  ===========  ====  ===========================================  =========
 
@@ -820,18 +830,22 @@ synthesized, its figures are recorded in runs/, and the outline of section
 13.2 First synthesis figures
 ----------------------------
 
-The figures of the first synthesis are entered in the table below. Until
-that run is recorded, every entry reads "to be measured".
+The table below gives the figures of the synthesis at the slow corner
+(record runs/r01). The cell counts exclude the eight SRAMs, and the area
+includes them.
 
-========================================  =================
-Figure                                    Value
-========================================  =================
-Standard cells at 8 lanes (N8)            to be measured
-Cells of one lane (L)                     to be measured
-Projected cells at 9 and 10 lanes         to be measured
-Chosen ``LANES``                          to be measured
-Standard cells at the chosen count        to be measured
-Standard-cell area (um2)                  to be measured
-Flops, and share behind clock gates       to be measured
-Outline at 54% (um x um)                  to be measured
-========================================  =================
+==========================================  ==========================
+Figure                                      Value
+==========================================  ==========================
+Standard cells at 6, 7, 8, 9 and 10 lanes   29,133, 31,595, 33,999,
+                                            36,373 and 38,789
+Cells of one lane (L)                       about 2,400
+Chosen ``LANES``                            10
+Standard cells at the chosen count          38,789, of which 6,827 flops
+Cell and SRAM area (um2)                    8,657.2
+Core outline at 54% (um x um)               156.06 x 104.22
+==========================================  ==========================
+
+Even at 10 lanes the count lies 22% under the planned 50,000, because the
+plan's estimate of 4,500 cells a lane was nearly twice the measured one. The
+plan accepts only 6 to 10 lanes, so no value comes nearer.

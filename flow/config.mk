@@ -54,9 +54,10 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MACRO_PIN_KEEPOUT = 3
 
-export CAPTURE_WIDTH     = 65
+export CAPTURE_WIDTH     = 73
 export WEST_CHANNEL      = 8
-export BANK_CHANNEL      = 16
+export BANK_CHANNEL      = 24
+export BANK_GAP          = 1.08
 export BANK_A_MACROS     = u_capture.u_bank_a*
 export BANK_B_MACROS     = u_capture.u_bank_b*
 export REPLICA_MACRO     = u_capture.u_replica.*

@@ -71,14 +71,17 @@ if {[llength $bank_a] != 3 || [llength $bank_b] != 3 || [llength $replica] != 1 
 # their pins facing the channel between them, and the replica SRAM stands at
 # the south end of that channel. The metric SRAM takes the south-east corner.
 # place_macro moves each SRAM up to the next M4 track for its pins, so the
-# columns start one track below the core's top edge.
+# columns start one track below the core's top edge. Stacked SRAMs keep a
+# gap, because the lowest M4 pin of an upper SRAM breaks spacing against the
+# obstruction of an abutting one.
 set west [expr {$margin + $::env(WEST_CHANNEL)}]
 set top [expr {$margin + $core_height - 0.048}]
 set bank_width 16.720
 set bank_height 21.600
+set bank_pitch [expr {$bank_height + $::env(BANK_GAP)}]
 set bank_b_x [expr {$west + $bank_width + $::env(BANK_CHANNEL)}]
 foreach inst_a $bank_a inst_b $bank_b y [list [expr {$top - $bank_height}] \
-        [expr {$top - 2 * $bank_height}] [expr {$top - 3 * $bank_height}]] {
+        [expr {$top - $bank_pitch - $bank_height}] [expr {$top - 2 * $bank_pitch - $bank_height}]] {
     place_macro -macro_name $inst_a -location [list $west $y] -orientation MY
     place_macro -macro_name $inst_b -location [list $bank_b_x $y] -orientation R0
 }

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module falcon_foe #(
-  parameter int LANES = 8
+  parameter int LANES = 10
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
