@@ -73,6 +73,15 @@ name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "registers are word-wide, so address bits 1 and 0 are ignored, and the slave grants every access whatever its protection type"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
@@ -86,11 +95,13 @@ reason = "scan flops replace the plain flops after the floorplan and are stitche
 # Resets
 # ------------------------------------------------------------------------------
 
+# In shift mode test_mode also holds the AXI synchronizer's asynchronous clear
+# inactive, so axi_aresetn reaches no flop there and needs no entry.
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "axi_aresetn"]
+from = ["core_rst_n"]
 modes = ["shift"]
-reason = "test_mode holds both synchronized resets inactive while the chains shift"
+reason = "test_mode holds the synchronized core reset inactive while the chains shift"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -109,10 +120,15 @@ reason = "asynchronous input of the specification, clearing both axi_clk synchro
 # Power
 # ------------------------------------------------------------------------------
 
-# Feed points on the M9 straps at about a bump pitch.
+# Feed points stand for the chip grid's vias onto the block's M9 straps, on
+# every fourth strap of each net (43.2 um) and every 36 um along it.
 [power]
 workload = "test=workload"
-sources.VDD = [["M9", 31.86, 25.0], ["M9", 31.86, 75.0], ["M9", 75.06, 25.0],
-               ["M9", 75.06, 75.0], ["M9", 118.26, 25.0], ["M9", 118.26, 75.0]]
-sources.VSS = [["M9", 26.46, 25.0], ["M9", 26.46, 75.0], ["M9", 69.66, 25.0],
-               ["M9", 69.66, 75.0], ["M9", 112.86, 25.0], ["M9", 112.86, 75.0]]
+sources.VDD = [["M9", 10.26, 18.0], ["M9", 10.26, 54.0], ["M9", 10.26, 90.0],
+               ["M9", 53.46, 18.0], ["M9", 53.46, 54.0], ["M9", 53.46, 90.0],
+               ["M9", 96.66, 18.0], ["M9", 96.66, 54.0], ["M9", 96.66, 90.0],
+               ["M9", 139.86, 18.0], ["M9", 139.86, 54.0], ["M9", 139.86, 90.0]]
+sources.VSS = [["M9", 15.66, 18.0], ["M9", 15.66, 54.0], ["M9", 15.66, 90.0],
+               ["M9", 58.86, 18.0], ["M9", 58.86, 54.0], ["M9", 58.86, 90.0],
+               ["M9", 102.06, 18.0], ["M9", 102.06, 54.0], ["M9", 102.06, 90.0],
+               ["M9", 145.26, 18.0], ["M9", 145.26, 54.0], ["M9", 145.26, 90.0]]
