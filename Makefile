@@ -28,7 +28,7 @@ STAMPS                     = $(BUILD)/stamps
 LAYOUT_TCL                 = flow/libraries.tcl flow/checks.tcl
 SIGNOFF                    = signoff/$(DESIGN_NAME).toml
 
-.PHONY: all synth floorplan place ci equivalence early check-floorplan lanes units clean FORCE
+.PHONY: all synth floorplan place ci ci-function ci-place ci-equivalence ci-early ci-check-floorplan equivalence early check-floorplan lanes units clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -97,11 +97,24 @@ check-floorplan: $(BUILD)/floorplan.def $(BUILD)/detail_place.def
 	    --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/detail_place.def --chains $(BUILD)/scan_chains.txt
 
 # Every step runs, and the target fails if any of them did.
+CI_STEPS = function place equivalence early check-floorplan
+
 ci:
-	status=0; \
-	signoff run $(SIGNOFF) -j $(NUM_CORES) --only lock,design,bench --out build/ci/function || status=1; \
-	$(MAKE) -k place equivalence early check-floorplan || status=1; \
-	exit $$status
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) ci-$$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run $(SIGNOFF) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/ci/function
+
+ci-place: place
+ci-equivalence: equivalence
+ci-early: early
+ci-check-floorplan: check-floorplan
 
 # cells at each lane count the plan allows
 lanes:
@@ -119,3 +132,4 @@ clean:
 
 FORCE:
 include flow/backend.mk
+include flow/checks.mk

@@ -1,0 +1,23 @@
+========
+Runs
+========
+
+Every run that decided something has a record beside this table. Timing is
+at the slow corner for setup and the worse corner for hold, in ps; placement
+uses ideal clocks and the other stages propagated clocks with extracted or
+estimated parasitics.
+
+=====  ==================  =================  ========  ========  ======  ========  =====  ================
+Run    Commit              Stage reached      WNS       TNS       Hold    Overflow  DRC    Area (um2)
+=====  ==================  =================  ========  ========  ======  ========  =====  ================
+r01    e27e3a4             synthesis          -14 est.  n/a       n/a     n/a       n/a    8,657 (10 lanes)
+r02    before e8786d7      detailed place     -57.4     -223.8    +11.4   n/a       n/a    58.6% used
+r03    before e8786d7      GDS                +25.2     0         +6.7    0         4      8,782
+r04    e27e3a4             GDS                +19.4     0         +8.9    0         0      9,936
+r05    e27e3a4             sign-off           +27.4     0         +8.6    0         0      6,636 cells
+=====  ==================  =================  ========  ========  ======  ========  =====  ================
+
+The r01 slack is synthesis's own estimate of the layout. The r05 figures are
+the sign-off command's (setup_slack_ns, hold_slack_ns and cell_area_um2).
+The layout picture of the README, ``runs/layout.png``, is made from the
+final GDS by ``scripts/layout_image.py``.
