@@ -33,11 +33,13 @@ revised plan. The fixes are part of the specification.
 |         | units low.                           |          |                                     |                                  |
 +---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
 | DR-3    | The replica and bank A in one west   | high     | An 8 um port channel along the west | ``scripts/check_floorplan.py``,  |
-|         | column need 112.8 um with halos in a |          | edge, both banks as columns in the  | and the runs/ record of the      |
-|         | 110 um core and leave the 194 symbol |          | north facing a 16 um channel, and   | first placement (no global-route |
-|         | pins facing macros.                  |          | the replica at the south end of     | overflow in the capture region)  |
-|         |                                      |          | that channel, in a capture region   |                                  |
-|         |                                      |          | 65 um wide.                         |                                  |
+|         | column need 112.8 um with halos in a |          | edge, both banks as columns in the  | and runs/r04 (no global-route    |
+|         | 110 um core and leave the 194 symbol |          | north facing a channel between      | overflow, no router marker)      |
+|         | pins facing macros.                  |          | them, and the replica at the south  |                                  |
+|         |                                      |          | end of that channel. The measured   |                                  |
+|         |                                      |          | core is 104 um high, so the channel |                                  |
+|         |                                      |          | is 24 um wide and the capture       |                                  |
+|         |                                      |          | region 73 um.                       |                                  |
 +---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
 | DR-4    | With BVALID at 1 when axi_aresetn    | medium   | The VALID and READY outputs are     | bench run ``axi_reset``          |
 |         | falls, the synchronized reset clears |          | ANDed with the output of the AXI    |                                  |
@@ -57,22 +59,22 @@ revised plan. The fixes are part of the specification.
 |         | for an event that did not happen.    |          | a reset of either domain and in the |                                  |
 |         |                                      |          | first AXI cycle after it.           |                                  |
 +---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
-| DR-7    | At seven lanes hypothesis 6 and its  | medium   | A pairing register holds an         | ``scripts/lane_sweep.sh`` at 6   |
+| DR-7    | At seven lanes hypothesis 6 and its  | medium   | A pairing register holds an         | ``scripts/lane_sweep.py`` at 6   |
 |         | word partner 7 end in different      |          | unpaired even metric across passes, | to 10 lanes, and the bench at    |
 |         | passes, and idle lanes beyond h =    |          | and results of idle lanes are       | the chosen count                 |
 |         | 255 overwrite the zoom words of a    |          | neither stored nor compared.        |                                  |
 |         | metric SRAM without write mask.      |          |                                     |                                  |
 +---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
 | DR-8    | A tracking power window from block   | medium   | The tracking window runs from the   | bench run ``workload``, and the  |
-|         | completion to the estimate leaves    |          | first beat of a block to its        | runs/ record of the power ratios |
+|         | completion to the estimate leaves    |          | first beat of a block to its        | ``scripts/power_ratios.py``      |
 |         | the 128 capture beats out of all     |          | estimate.                           |                                  |
 |         | workloads, so the 35% ratio is       |          |                                     |                                  |
 |         | measured low.                        |          |                                     |                                  |
 +---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
-| DR-9    | With 350 ps of clock insertion, 470  | none     | No change. Port budgets count from  | runs/ record of the first routed |
-|         | ps of output delay appeared to leave |          | the mean clock arrival at the       | timing, with the offset of the   |
-|         | -36 ps for the estimate outputs.     |          | registers, so insertion delay       | port registers from the mean     |
-|         |                                      |          | cancels and only the offset of the  |                                  |
+| DR-9    | With 350 ps of clock insertion, 470  | none     | No change. Port budgets count from  | sign-off checks ``clocks`` and   |
+|         | ps of output delay appeared to leave |          | the mean clock arrival at the       | ``slack`` (runs/r05): port       |
+|         | -36 ps for the estimate outputs.     |          | registers, so insertion delay       | registers near the mean, slack   |
+|         |                                      |          | cancels and only the offset of the  | met                              |
 |         |                                      |          | port registers from the mean        |                                  |
 |         |                                      |          | remains.                            |                                  |
 +---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
@@ -108,8 +110,8 @@ revised plan. The fixes are part of the specification.
 |         | tracking estimates miss the          |          | discarded.                          |                                  |
 |         | 1,100-cycle latency bound.           |          |                                     |                                  |
 +---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
-| DR-16   | The lane-count rule of the plan      | medium   | LANES is chosen nearest 50,000      | runs/ record of the first        |
-|         | picks seven lanes, which need 40     |          | cells among 8, 9 and 10 only, and   | synthesis, and bench run         |
+| DR-16   | The lane-count rule of the plan      | medium   | LANES is chosen nearest 50,000      | runs/r01 (10 lanes, 38,789       |
+|         | picks seven lanes, which need 40     |          | cells among 8, 9 and 10 only, and   | cells), and bench run            |
 |         | passes and cannot meet 35,500        |          | the value comes from the first      | ``workload`` (figure             |
 |         | cycles.                              |          | synthesis.                          | ``acq_cycles``)                  |
 +---------+--------------------------------------+----------+-------------------------------------+----------------------------------+

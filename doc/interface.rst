@@ -286,6 +286,11 @@ stay low across at least one rising edge of ``core_clk`` to be seen. The AXI
 side reads the internal core reset as a level. A request that waits on the
 AXI4-Lite port during a core reset is taken in the first AXI cycle after the
 core reset ends, and a beat in the first cycle after it is taken normally.
+The READY outputs are registered, so a handshake that falls on the first
+``axi_aclk`` edge at which the core reset is seen still completes. A register
+access taken there completes normally, because the registers belong to the
+AXI domain. A window access taken there ends with SLVERR while the core reset
+lasts, or is served once it has ended.
 
 The AXI reset asserts as soon as ``axi_aresetn`` falls, however short the
 pulse. All VALID and READY outputs then fall in time for the next

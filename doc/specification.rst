@@ -797,7 +797,7 @@ The checks outside the testbench are listed below.
 =======================================  ==================================================
 Check                                    Covers
 =======================================  ==================================================
-``scripts/lane_sweep.sh``                the model against the RTL elaborated at each lane
+``scripts/lane_sweep.py``                the model against the RTL elaborated at each lane
                                          count from 6 to 10
 ``scripts/check_floorplan.py``           utilization, keep-outs, pin sides, macro
                                          orientation, scan chains and routing layers of the
