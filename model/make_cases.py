@@ -240,8 +240,14 @@ def case_edges():
     setup = case.setting(gain=1)
     high = 1_006_633
     low = -1_006_633
-    result = case.send(case.block(high), "acquire", setup, image=True)
+    first = case.block(high)
+    result = case.send(first, "acquire", setup, image=True)
     assert result["peak_coarse"] == 250 and result["locked"]
+    case.disable()
+
+    # The same block again, disabled during the sidelobe read-back, rewrites
+    # the coarse words with the same metrics.
+    case.send(first, "aborted", setup)
     case.disable()
     result = case.send(case.block(low), "acquire", setup, image=True)
     assert result["peak_coarse"] == 5 and result["locked"]
@@ -392,6 +398,13 @@ def case_backlog():
     case.send(case.block(offset - 200), "acquire", setup)
     case.send(case.block(offset - 150), "track", setup)
     case.send(case.block(offset - 120), "track", setup)
+
+    # Bank choice rounds of four and three blocks: the last block of a round
+    # starts after a pass has released its bank, while the block before it
+    # waits complete in the other bank.
+    for drift, count in ((-100, 4), (-40, 3)):
+        for step in range(count):
+            case.send(case.block(offset + drift + 40 * step), "track", setup)
     return case
 
 

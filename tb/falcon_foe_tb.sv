@@ -92,6 +92,14 @@ module falcon_foe_tb;
   localparam int  TRACKING_WAIT     = 6000;
   localparam int  ERROR_LIMIT       = 20;
 
+  // A disable written this many cycles after the estimate time less the zoom
+  // passes reaches the core midway through the 128-cycle sidelobe read-back.
+  localparam int  READBACK_DELAY    = 30;
+
+  // A block start this many cycles before a tracking estimate falls after
+  // the pass has released its bank and before the next block is taken.
+  localparam int  RELEASE_LEAD      = 20;
+
   // ===========================================================================
   // Ports
   // ===========================================================================
@@ -1119,6 +1127,8 @@ module falcon_foe_tb;
   // ===========================================================================
 
   task automatic run_edges();
+    int zoom_passes = (16 + lanes - 1) / lanes;
+
     // Peak in the last coarse pass
     acquire_record(0);
     disable_engine();
@@ -1126,13 +1136,24 @@ module falcon_foe_tb;
     check_read(ESTIMATE_ADDRESS, record_word(0, WORD_ESTIMATE), "ESTIMATE after ENABLE was cleared");
     check_read(STATUS_ADDRESS, 32'h0, "STATUS after ENABLE was cleared");
 
+    // The same block again, disabled in the middle of the sidelobe read-back.
+    // The coarse words are rewritten with the same metrics, so the image
+    // stays that of the first acquisition wherever the abort falls.
+    enable_engine();
+    send_record(1);
+    while (core_cycle < last_edge[1] + longint'(latency(0) - zoom_passes * 1024 + READBACK_DELAY))
+      @(posedge core_clk);
+    disable_engine();
+    check_state(1);
+    check_record_image(0);
+
     // Peak in the first coarse pass
     enable_engine();
-    acquire_record(1);
-    send_record(2);
-    finish_record(2);
+    acquire_record(2);
+    send_record(3);
+    finish_record(3);
     disable_engine();
-    check_record_image(1);
+    check_record_image(2);
   endtask
 
   // ===========================================================================
@@ -1485,6 +1506,108 @@ module falcon_foe_tb;
     return 32'(word) * 32'h9E37_79B9 ^ 32'h5A5A_0F0F;
   endfunction
 
+  // A write of 1 to IRQ_STATUS bit 4, or a read of EVENT_COUNT_4, raised
+  // after an AXI edge, with a start beat that raises a capture error lead
+  // core cycles later. The pins are driven here so that both keep their
+  // cycle.
+  task automatic meet_capture_error(input bit clear, input int lead, output logic [31:0] data);
+    axi_quiet();
+    @(posedge axi_aclk);
+    fork
+      begin
+        repeat (4 + lead) @(posedge core_clk);
+        drive_delay();
+        sym_valid = 1'b1;
+        sym_start = 1'b1;
+        sym_data  = 192'h0;
+        @(posedge core_clk);
+        drive_delay();
+        sym_valid = 1'b0;
+        sym_start = 1'b0;
+      end
+      begin
+        repeat (2) @(posedge axi_aclk);
+        drive_delay();
+        if (clear) begin
+          s_axi_awaddr  = IRQ_STATUS_ADDRESS;
+          s_axi_wdata   = 32'h0000_0010;
+          s_axi_wstrb   = 4'hF;
+          s_axi_awvalid = 1'b1;
+          s_axi_wvalid  = 1'b1;
+          s_axi_bready  = 1'b1;
+        end else begin
+          s_axi_araddr  = EVENT_COUNT_ADDRESS + 12'h10;
+          s_axi_arvalid = 1'b1;
+          s_axi_rready  = 1'b1;
+        end
+        do @(posedge axi_aclk); while ((clear ? s_axi_awready : s_axi_arready) !== 1'b1);
+        drive_delay();
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+        s_axi_arvalid = 1'b0;
+        do @(posedge axi_aclk); while ((clear ? s_axi_bvalid : s_axi_rvalid) !== 1'b1);
+        data = clear ? 32'(s_axi_bresp) : s_axi_rdata;
+        drive_delay();
+        s_axi_bready = 1'b0;
+        s_axi_rready = 1'b0;
+      end
+    join
+  endtask
+
+  // Over the leads, an event that the read still misses must also survive
+  // the clear, since both see it in the same cycle. The two rules meet at
+  // the lead where the event lands in the cycle of the access.
+  task automatic run_meeting_events();
+    localparam int FIRST_LEAD = -4;
+    localparam int LEADS = 8;
+    bit          survived [LEADS];
+    bit          missed [LEADS];
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [1:0]  response;
+    logic [15:0] old_count;
+
+    stage = "events meeting a clear or a read";
+    drive_beat(192'h0, 1'b1);
+    drive_idle(1);
+    for (int index = 0; index < LEADS; index++) begin
+      drive_beat(192'h0, 1'b1);
+      drive_idle(12);
+      expected_counts[EVENT_CAPTURE_ERROR]++;
+      meet_capture_error(1'b1, FIRST_LEAD + index, data);
+      expected_counts[EVENT_CAPTURE_ERROR]++;
+      if (data[1:0] !== OKAY)
+        fail($sformatf("IRQ_STATUS clear at lead %0d: response %b", FIRST_LEAD + index, data[1:0]));
+      reg_read(IRQ_STATUS_ADDRESS, status, response);
+      survived[index] = status[EVENT_CAPTURE_ERROR];
+
+      old_count = expected_counts[EVENT_CAPTURE_ERROR];
+      meet_capture_error(1'b0, FIRST_LEAD + index, data);
+      expected_counts[EVENT_CAPTURE_ERROR]++;
+      if (data !== {16'h0, old_count} && data !== {16'h0, old_count + 16'd1})
+        fail($sformatf("EVENT_COUNT_4 read at lead %0d: %0d, expected %0d or %0d", FIRST_LEAD + index, data,
+                       old_count, old_count + 16'd1));
+      missed[index] = data === {16'h0, old_count};
+      $display("lead %0d: capture error survives the clear %b, missed by the read %b", FIRST_LEAD + index,
+               survived[index], missed[index]);
+    end
+
+    for (int index = 0; index < LEADS; index++) begin
+      if (survived[index] !== missed[index])
+        fail($sformatf("lead %0d: capture error survives the clear %b but is missed by the read %b", FIRST_LEAD + index,
+                       survived[index], missed[index]));
+      if (index > 0 && survived[index - 1] && !survived[index])
+        fail($sformatf("lead %0d: an earlier capture error survives the clear and a later one does not", FIRST_LEAD + index));
+    end
+    if (survived[0] || !survived[LEADS - 1])
+      fail("the leads do not reach both sides of the clear");
+
+    expected_status[EVENT_CAPTURE_ERROR] = 1'b1;
+    pending_capture_errors = 1;
+    check_events();
+    clear_events();
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     logic [1:0]  response;
@@ -1583,6 +1706,7 @@ module falcon_foe_tb;
     check_read(REPLICA_ADDRESS + 12'h4, 32'h0, "replica read while enabled", 32'hFFFF_FFFF, SLVERR);
     check_read(METRIC_ADDRESS + 12'hC, 32'h0, "metric read while enabled", 32'hFFFF_FFFF, SLVERR);
     check_write(REPLICA_ADDRESS + 12'hC, 32'hDEAD_BEEF, 4'hF, SLVERR);
+    run_meeting_events();
     send_record(0);
     wait_cycles(200);
 
@@ -1700,6 +1824,46 @@ module falcon_foe_tb;
     previous_start_edge = start_edge[6];
     check_state(6);
     send_spaced(7);
+
+    // The waiting block lies in the bank of the spaced block in the first
+    // round and in the other bank in the second.
+    send_bank_round(8, 7, 1'b1);
+    send_bank_round(12, 7, 1'b0);
+  endtask
+
+  // A round starts with a spaced block and a second one right behind it.
+  // With behind set, a third block arrives during the pass of the second.
+  // The last block starts after the pass before it has released its bank
+  // but before the waiting block is taken. The waiting block is the newest
+  // complete one and must survive that start. The reference record gives
+  // the tracking latency of a spaced block.
+  task automatic send_bank_round(input int record, input int reference, input bit behind);
+    int     waiting = behind ? record + 2 : record + 1;
+    longint pass_start;
+    while (core_cycle < previous_start_edge + TRACKING_SPACING + 100)
+      @(posedge core_clk);
+    send_record(record, 1'b1);
+    send_record(record + 1);
+    stage = $sformatf("bank round from record %0d", record);
+    if (behind) begin
+      wait_outcome(record);
+      note_latency(record);
+      check_state(record);
+      send_record(waiting);
+      pass_start = strobe_edge[record];
+    end else begin
+      pass_start = last_edge[record];
+    end
+    while (core_cycle < pass_start + longint'(latency(reference) - RELEASE_LEAD))
+      @(posedge core_clk);
+    send_record(waiting + 1);
+    for (int next = behind ? record + 1 : record; next <= waiting + 1; next++) begin
+      wait_outcome(next);
+      if (next == record)
+        note_latency(next);
+      check_state(next);
+    end
+    previous_start_edge = start_edge[waiting + 1];
   endtask
 
   // ===========================================================================
