@@ -13,9 +13,9 @@ Falcon-FOE integration notes
 --------
 
 Falcon-FOE is one flat hard macro on ASAP7 that sits between the equalizer
-and carrier recovery of the DSP. Its outline is a 3:2 rectangle, planned at
-a core of 165 um by 110 um inside a margin of 2.16 um and frozen at RTL
-freeze. The LEF gives the frozen size. The block routes signals on M1 to M7
+and carrier recovery of the DSP. Its outline is a 3:2 rectangle, a core of
+156.06 um by 104.22 um inside a margin of 2.16 um (a die of 160.38 um by
+108.54 um), frozen at RTL freeze. The LEF gives the frozen size. The block routes signals on M1 to M7
 and carries its supply mesh on M8 and M9. Chip signals do not cross it.
 Ports, registers and bus behaviour are specified in the interface
 specification.
@@ -138,19 +138,20 @@ recorded with the scan insertion run (to be measured).
 8. Hand-off views
 -----------------
 
-``make views`` builds the views below in ``build/views/`` from the routed
+``make views`` builds the views below in ``build/falcon_foe/views/`` from the routed
 database, running the flow first where it has not run. They are build
 products and are not kept in the repository.
 
 =========================  ================================  ================================
 View                       File                              Corner or mode
 =========================  ================================  ================================
-Layout                     ``falcon_foe.gds``
+Layout                     ``../final.gds`` (``make gds``)
 Abstract                   ``falcon_foe.lef``
-Timing model, slow         ``falcon_foe_ss.lib``             SS, 0.63 V, 100 C
-Timing model, fast         ``falcon_foe_ff.lib``             FF, 0.77 V, 0 C
+Timing model, slow         ``falcon_foe_SS.lib``             SS, 0.63 V, 100 C
+Timing model, fast         ``falcon_foe_FF.lib``             FF, 0.77 V, 0 C
 Netlist                    ``falcon_foe.v``                  routed, with scan
-Parasitics                 ``falcon_foe.spef``
+Parasitics, slow           ``falcon_foe_SS.spef``            SS
+Parasitics, fast           ``falcon_foe_FF.spef``            FF
 Constraints                ``falcon_foe_func.sdc``           ``func``
 Constraints                ``falcon_foe_shift.sdc``          ``shift``
 =========================  ================================  ================================

@@ -849,3 +849,22 @@ Core outline at 54% (um x um)               156.06 x 104.22
 Even at 10 lanes the count lies 22% under the planned 50,000, because the
 plan's estimate of 4,500 cells a lane was nearly twice the measured one. The
 plan accepts only 6 to 10 lanes, so no value comes nearer.
+
+13.3 RTL freeze
+---------------
+
+The RTL is frozen at commit e27e3a4, the first with ``LANES`` at 10. From
+then on an RTL change needs a reason from a report, a review or a failing
+test. The freeze fixes the items listed below.
+
+=========================  ==================================================
+Item                       Frozen value
+=========================  ==================================================
+Die                        160.38 um x 108.54 um
+Core                       156.06 um x 104.22 um, at 54% for cells and SRAMs
+Pin edges                  ``sym_*`` west, ``est_*`` east, AXI4-Lite,
+                           ``irq``, ``axi_aclk`` and ``axi_aresetn`` north,
+                           ``core_clk`` (mid edge), ``core_rst_n`` and test
+                           pins south (section 11.4)
+Vt                         LVT throughout, SLVT on at most 28% of the cells
+=========================  ==================================================
