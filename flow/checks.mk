@@ -1,0 +1,131 @@
+# ==============================================================================
+# checks.mk
+# Own checks and the full sign-off run
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+CHECKS_DIR        = build/checks
+SELFTEST_DIR      = $(CHECKS_DIR)/selftest
+SIMULATE          = tools/simulate.sh
+OPENROAD_CMD     ?= openroad -no_init -no_splash -exit
+CHECK_THREADS     = 3
+
+FINAL_NETLIST     = $(BUILD)/final.v
+FINAL_DEF         = $(BUILD)/final.def
+PLACED_DEF        = $(BUILD)/detail_place.def
+SCAN_ORDER        = $(BUILD)/scan_chains.txt
+
+ALL_LEF           = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+TT_LIB_FILES      = $(subst _SS_,_TT_,$(LIB_FILES))
+SRAM_MODELS       = $(SRAM_MACROS:%=tb/models/%.sv)
+VT_SUFFIXES       = $(patsubst %VT,%,$(ASAP7_USE_VT))
+CELL_MODELS       = $(VT_SUFFIXES:%=$(CHECKS_DIR)/cells/cells_%.v)
+KIT_CELL_MODELS   = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+OWN_CHECKS        = vt_share gated_flops power_ratios xprop scan_shift
+
+.PHONY: signoff checks checks-selftest $(OWN_CHECKS:%=check-%)
+
+# ------------------------------------------------------------------------------
+# Cell models for gate-level simulation
+# ------------------------------------------------------------------------------
+
+# The kit ships behavioural models for RVT only, so each Vt gets a renamed copy.
+$(CHECKS_DIR)/cells/cells_%.v: $(KIT_CELL_MODELS)
+	@mkdir -p $(@D)
+	cat $^ | sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+# Each check reads what the flow has built and fails on a missing file.
+vt_share_command = python3 scripts/vt_share.py --lef $(ALL_LEF)
+
+gated_flops_command = python3 scripts/gated_flops.py --lef $(ALL_LEF)
+
+xprop_command = python3 scripts/xprop.py --simulate $(SIMULATE) --cells $(CELL_MODELS) \
+    --models $(SRAM_MODELS) --bench scripts/xprop_tb.sv --threads $(CHECK_THREADS)
+
+scan_shift_command = python3 scripts/scan_shift.py --simulate $(SIMULATE) --lef $(ALL_LEF) \
+    --cells $(CELL_MODELS) --models $(SRAM_MODELS) --bench scripts/scan_shift_tb.sv \
+    --count $(SCAN_CHAINS) --threads $(CHECK_THREADS)
+
+power_ratios_command = python3 scripts/power_ratios.py --simulate $(SIMULATE) --openroad "$(OPENROAD_CMD)" \
+    --cells $(CELL_MODELS) --models $(SRAM_MODELS) --bench tb/falcon_foe_tb.sv \
+    --window-module scripts/power_window.sv --report-tcl scripts/power_report.tcl \
+    --lef $(ALL_LEF) --liberty $(TT_LIB_FILES) --sdc $(SDC_FILE) --rcx-rules $(RCX_RULES) \
+    --layer-rc $(PLATFORM_DIR)/setRC.tcl --placed $(PLACED_DEF) --threads $(CHECK_THREADS)
+
+check-vt_share:
+	$(vt_share_command) --design $(FINAL_DEF) --out $(CHECKS_DIR)/vt_share.txt
+
+check-gated_flops:
+	$(gated_flops_command) --netlist $(FINAL_NETLIST) --out $(CHECKS_DIR)/gated_flops.txt
+
+check-xprop: $(CELL_MODELS)
+	$(xprop_command) --netlist $(FINAL_NETLIST) --log $(CHECKS_DIR)/xprop.log --out $(CHECKS_DIR)/xprop.txt
+
+check-scan_shift: $(CELL_MODELS)
+	$(scan_shift_command) --netlist $(FINAL_NETLIST) --chains $(SCAN_ORDER) --work $(CHECKS_DIR)/scan \
+	    --log $(CHECKS_DIR)/scan_shift.log --out $(CHECKS_DIR)/scan_shift.txt
+
+check-power_ratios: $(CELL_MODELS)
+	$(power_ratios_command) --netlist $(FINAL_NETLIST) --layout $(FINAL_DEF) --work $(CHECKS_DIR)/power \
+	    --out $(CHECKS_DIR)/power_ratios.txt
+
+# Every check runs, and the target fails if any of them missed.
+checks:
+	@status=0; \
+	$(MAKE) -k $(OWN_CHECKS:%=check-%) || status=1; \
+	grep -H "^FIGURE\|^RESULT" $(OWN_CHECKS:%=$(CHECKS_DIR)/%.txt); \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Self-test on bad inputs
+# ------------------------------------------------------------------------------
+
+# expect_miss NAME, COMMAND, FIGURE: the check must fail on a miss of FIGURE.
+define expect_miss
+	@echo "selftest: $(1)"
+	@if $(2) --out $(SELFTEST_DIR)/$(1).txt > $(SELFTEST_DIR)/$(1).log 2>&1; then \
+	    echo "selftest: $(1) passed its bad input"; exit 1; fi
+	@grep "^MISS $(3) " $(SELFTEST_DIR)/$(1).txt || \
+	    { echo "selftest: $(1) failed for another reason"; tail -5 $(SELFTEST_DIR)/$(1).txt; exit 1; }
+endef
+
+# Bad inputs: every cell swapped to SLVT, every flop on the ungated root clock,
+# resets cut off, the scan enable held low, and the acquisition measured as idle.
+checks-selftest: $(CELL_MODELS)
+	@rm -rf $(SELFTEST_DIR)
+	@mkdir -p $(SELFTEST_DIR)
+	sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(FINAL_DEF) > $(SELFTEST_DIR)/all_slvt.def
+	sed -E '/^ *(SDF|DFF)/,/;$$/ s/\.CLK\([^)]*\)/.CLK(core_clk)/' $(FINAL_NETLIST) > $(SELFTEST_DIR)/ungated.v
+	sed -E "s/\((core_rst_n|axi_aresetn)\)/(1'b1)/" $(FINAL_NETLIST) > $(SELFTEST_DIR)/no_reset.v
+	sed -E "s/\(scan_en\)/(1'b0)/" $(FINAL_NETLIST) > $(SELFTEST_DIR)/no_scan_enable.v
+	$(call expect_miss,vt_share,$(vt_share_command) --design $(SELFTEST_DIR)/all_slvt.def,slvt_share_pct)
+	$(call expect_miss,gated_flops,$(gated_flops_command) --netlist $(SELFTEST_DIR)/ungated.v,gated_flops_pct)
+	$(call expect_miss,xprop,$(xprop_command) --netlist $(SELFTEST_DIR)/no_reset.v \
+	    --log $(SELFTEST_DIR)/xprop_run.log,xprop_unknown_samples)
+	$(call expect_miss,scan_shift,$(scan_shift_command) --netlist $(SELFTEST_DIR)/no_scan_enable.v \
+	    --chains $(SCAN_ORDER) --work $(SELFTEST_DIR)/scan --log $(SELFTEST_DIR)/scan_run.log,scan_shift_mismatches)
+	$(call expect_miss,power_ratios,$(power_ratios_command) --netlist $(FINAL_NETLIST) --layout $(FINAL_DEF) \
+	    --window idle=workload:acq_start_ns:acq_end_ns --work $(SELFTEST_DIR)/power,idle_ratio_pct)
+	@echo "selftest: every check failed on its bad input"
+
+# ------------------------------------------------------------------------------
+# Full sign-off
+# ------------------------------------------------------------------------------
+
+# Every stage is rebuilt from the sources. The sign-off command and the own
+# checks both run, and the target fails if either did.
+signoff:
+	$(MAKE) clean
+	$(MAKE) final gds views
+	status=0; \
+	signoff run $(SIGNOFF) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
