@@ -39,4 +39,26 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped, [llength $kept] kept plain: $kept"
 
+# Clock gates that synthesis inferred come with their test enable tied low, so
+# the flops behind them would get no clock while the chains shift. Every gate
+# takes the scan enable, and tie cells left without a load go.
+set rewired 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr rewired
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {[string match TIELO* [[$driver getMaster] getName]]} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+        }
+    }
+}
+puts "scan: $rewired clock gates take the scan enable"
+
 write_db $::env(RESULTS_DIR)/scan_swap.odb
