@@ -50,5 +50,5 @@ ir          VSS 2.73%                  pass, 1.66%
 ==========  =========================  ==============
 
 The mutant check passed its bars but left four survivors (in the sequencer,
-the metric abort, a lane's product valid flag and the zoom start), which the
-testbench is being extended to catch.
+the metric abort, a lane's product valid flag and the zoom start). The
+testbench now catches the metric abort (r06).

@@ -15,6 +15,7 @@ r02    before e8786d7      detailed place     -57.4     -223.8    +11.4   n/a   
 r03    before e8786d7      GDS                +25.2     0         +6.7    0         4      8,782
 r04    e27e3a4             GDS                +19.4     0         +8.9    0         0      9,936
 r05    e27e3a4             sign-off           +27.4     0         +8.6    0         0      6,636 cells
+r06    b2d24c9             sign-off           +22.9     0         +3.8    0         0      6,601 cells
 =====  ==================  =================  ========  ========  ======  ========  =====  ================
 
 The r01 slack is synthesis's own estimate of the layout. The r05 figures are
