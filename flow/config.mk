@@ -47,6 +47,10 @@ export CORE_UTILIZATION  = 54
 # height over width: a 3:2 core lying on its long side
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN       = 2.16
+# The outline frozen at RTL freeze, in sites and rows: the floorplan keeps it
+# and reports the utilization that the netlist gives it.
+export CORE_SITES        = 2890
+export CORE_ROWS         = 386
 export PLACE_SITE        = asap7sc7p5t
 
 export MACRO_PLACE_HALO  = 2 2

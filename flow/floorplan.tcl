@@ -15,8 +15,9 @@ check_constraints
 # Outline
 # ------------------------------------------------------------------------------
 
-# The core is sized from the netlist's cells and SRAMs at the starting
-# utilization, as a 3:2 rectangle on whole rows and sites.
+# The core was sized from the netlist's cells and SRAMs at the starting
+# utilization, as a 3:2 rectangle on whole rows and sites. Once frozen, the
+# outline is given in sites and rows, and the utilization is only reported.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -30,11 +31,15 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
 set rows [expr {round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $row_height)}]
 set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]
+if {$::env(CORE_SITES) ne "" && $::env(CORE_ROWS) ne ""} {
+    set sites $::env(CORE_SITES)
+    set rows $::env(CORE_ROWS)
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set margin $::env(CORE_MARGIN)
-puts [format "outline: cells and SRAMs %.1f um2, core %.3f x %.3f um, %d rows of %d sites" \
-    $cell_area $core_width $core_height $rows $sites]
+puts [format "outline: cells and SRAMs %.1f um2, core %.3f x %.3f um, %d rows of %d sites, %.2f%% used" \
+    $cell_area $core_width $core_height $rows $sites [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
