@@ -386,6 +386,7 @@ module falcon_foe #(
   ) u_sequencer (
     .clk                    (core_clk),
     .rst                    (rst),
+    .test_enable            (scan_en),
     .enable                 (cfg_enable),
     .block_start            (block_start),
     .block_complete         (block_complete),
@@ -451,6 +452,7 @@ module falcon_foe #(
   ) u_registers (
     .clk                  (axi_aclk),
     .rst_n                (!axi_reset),
+    .test_enable          (scan_en),
     .s_axi_awaddr         (s_axi_awaddr),
     .s_axi_awprot         (s_axi_awprot),
     .s_axi_awvalid        (s_axi_awvalid),

@@ -52,6 +52,10 @@ module foe_capture (
 
   logic  [31:0] first_word_0;
   logic  [31:0] first_word_1;
+  logic         first_word_0_write;
+  logic         first_word_1_write;
+  logic         first_word_0_clk;
+  logic         first_word_1_clk;
   logic  [31:0] replica_word;
   logic         replica_read;
   logic         replica_enable;
@@ -125,16 +129,31 @@ module foe_capture (
   // Window writes to word 0 of each sequence are copied into a register, so a
   // block start never waits for the replica SRAM. Every accepted beat reads the
   // word of the next beat ahead.
-  always_ff @(posedge clk) begin
-    if (window_access && window_write && (window_address == 8'h00)) begin
-      first_word_0 <= window_write_data;
-    end
+  // The copies are written only by the window, so each sits behind a leaf gate
+  // of its own and takes no clock power between writes.
+  assign first_word_0_write = window_access && window_write && (window_address == 8'h00);
+  assign first_word_1_write = window_access && window_write && (window_address == 8'h80);
+
+  foe_clock_gate u_first_word_0_gate (
+    .clk         (clk),
+    .enable      (first_word_0_write),
+    .test_enable (test_enable),
+    .gated_clk   (first_word_0_clk)
+  );
+
+  foe_clock_gate u_first_word_1_gate (
+    .clk         (clk),
+    .enable      (first_word_1_write),
+    .test_enable (test_enable),
+    .gated_clk   (first_word_1_clk)
+  );
+
+  always_ff @(posedge first_word_0_clk) begin
+    first_word_0 <= window_write_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (window_access && window_write && (window_address == 8'h80)) begin
-      first_word_1 <= window_write_data;
-    end
+  always_ff @(posedge first_word_1_clk) begin
+    first_word_1 <= window_write_data;
   end
 
   assign replica_word    = port_start ? (replica_sequence ? first_word_1 : first_word_0) : replica_read_data;

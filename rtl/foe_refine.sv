@@ -48,6 +48,8 @@ module foe_refine (
   logic                     first_segment;
   logic                     last_segment;
 
+  logic signed [23:0]       sample_real [POLARIZATIONS];
+  logic signed [23:0]       sample_imag [POLARIZATIONS];
   logic signed [23:0]       previous_real [POLARIZATIONS];
   logic signed [23:0]       previous_imag [POLARIZATIONS];
   logic signed [23:0]       start_real [POLARIZATIONS];
@@ -117,6 +119,25 @@ module foe_refine (
     end
   end
 
+  // Operand isolation
+  // The lane's running sums change every cycle of a pass, but are read only in
+  // sample cycles. Forcing them to zero elsewhere keeps the segment subtractors
+  // still between samples. The kept wires stop synthesis from folding the
+  // masks into the sample multiplexer behind the subtractors.
+  (* keep *) logic signed [23:0] isolated_xr;
+  (* keep *) logic signed [23:0] isolated_xi;
+  (* keep *) logic signed [23:0] isolated_yr;
+  (* keep *) logic signed [23:0] isolated_yi;
+
+  assign isolated_xr    = sample_xr & {24{sample_valid}};
+  assign isolated_xi    = sample_xi & {24{sample_valid}};
+  assign isolated_yr    = sample_yr & {24{sample_valid}};
+  assign isolated_yi    = sample_yi & {24{sample_valid}};
+  assign sample_real[0] = isolated_xr;
+  assign sample_imag[0] = isolated_xi;
+  assign sample_real[1] = isolated_yr;
+  assign sample_imag[1] = isolated_yi;
+
   // Segment differences
   always_comb begin
     for (int p = 0; p < POLARIZATIONS; p++) begin
@@ -128,20 +149,20 @@ module foe_refine (
   always_ff @(posedge clk) begin
     if (sample_valid) begin
       segment <= sample_index;
-      previous_real[0] <= sample_xr;
-      previous_imag[0] <= sample_xi;
-      previous_real[1] <= sample_yr;
-      previous_imag[1] <= sample_yi;
+      previous_real[0] <= sample_real[0];
+      previous_imag[0] <= sample_imag[0];
+      previous_real[1] <= sample_real[1];
+      previous_imag[1] <= sample_imag[1];
     end
   end
 
   // Vectoring CORDIC, one iteration a cycle
   always_ff @(posedge clk) begin
     if (sample_valid) begin
-      cordic_x[0] <= 26'(sample_xr) - 26'(start_real[0]);
-      cordic_y[0] <= 26'(sample_xi) - 26'(start_imag[0]);
-      cordic_x[1] <= 26'(sample_yr) - 26'(start_real[1]);
-      cordic_y[1] <= 26'(sample_yi) - 26'(start_imag[1]);
+      cordic_x[0] <= 26'(sample_real[0]) - 26'(start_real[0]);
+      cordic_y[0] <= 26'(sample_imag[0]) - 26'(start_imag[0]);
+      cordic_x[1] <= 26'(sample_real[1]) - 26'(start_real[1]);
+      cordic_y[1] <= 26'(sample_imag[1]) - 26'(start_imag[1]);
     end else begin
       for (int p = 0; p < POLARIZATIONS; p++) begin
         if (step == ROTATE) begin

@@ -8,6 +8,7 @@ module foe_registers #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] s_axi_awaddr,
@@ -135,6 +136,11 @@ module foe_registers #(
   logic         counts_settling;
   logic         copy_only;
   logic [4:0]   irq_clear;
+
+  logic         config_write;
+  logic         config_clk;
+  logic [4:0]   counter_write;
+  logic [4:0]   counter_clk;
 
   // --------------------------------------------------------------------------
   // Transfer sequencing
@@ -278,7 +284,18 @@ module foe_registers #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The settings change only on a register write, so they sit behind a leaf
+  // gate that reset also opens.
+  assign config_write = !rst_n || register_write;
+
+  foe_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_write),
+    .test_enable (test_enable),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       cfg_enable <= 1'b0;
       cfg_sequence <= 1'b0;
@@ -304,7 +321,7 @@ module foe_registers #(
   end
 
   // Thresholds take every byte lane
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       cfg_min_metric <= 32'h0010_0000;
       cfg_track_min <= 32'h0010_0000;
@@ -378,14 +395,32 @@ module foe_registers #(
     if (!rst_n) begin
       irq_status <= 5'd0;
       irq <= 1'b0;
-      for (int e = 0; e < EVENTS; e++) begin
-        event_counter[e] <= 16'd0;
-      end
     end else begin
       irq_status <= (irq_status & ~irq_clear) | event_seen;
       irq <= |(irq_status & irq_enable);
-      for (int e = 0; e < EVENTS; e++) begin
-        event_counter[e] <= event_counter[e] + 16'(event_delta[e]);
+    end
+  end
+
+  // Each counter changes only on its events, so it sits behind a leaf gate
+  // that reset also opens.
+  for (genvar e = 0; e < EVENTS; e++) begin : g_counter
+    logic [15:0] count;
+
+    assign counter_write[e] = !rst_n || event_seen[e];
+    assign event_counter[e] = count;
+
+    foe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (counter_write[e]),
+      .test_enable (test_enable),
+      .gated_clk   (counter_clk[e])
+    );
+
+    always_ff @(posedge counter_clk[e]) begin
+      if (!rst_n) begin
+        count <= 16'd0;
+      end else begin
+        count <= count + 16'(event_delta[e]);
       end
     end
   end

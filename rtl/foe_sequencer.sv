@@ -10,6 +10,7 @@ module foe_sequencer
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_enable,
   input  logic             enable,
 
   // Capture
@@ -140,6 +141,10 @@ module foe_sequencer
   logic  [4:0] events;
   logic        window_latch;
   logic        window_start;
+
+  logic        launch_clk;
+  logic        track_magnitude_write;
+  logic        track_magnitude_clk;
 
   // Bank bookkeeping
   // A block completing in this cycle already counts as the newest, so a start
@@ -335,7 +340,16 @@ module foe_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The pass settings change only at a launch, so they sit behind a leaf gate
+  // and take no clock power between launches.
+  foe_clock_gate u_launch_gate (
+    .clk         (clk),
+    .enable      (launch_next),
+    .test_enable (test_enable),
+    .gated_clk   (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk) begin
     if (launch_next) begin
       launch_collect <= (launch_kind != TRACK);
       pass_zoom      <= (launch_kind == ZOOM_FIRST) || (launch_kind == ZOOM_NEXT);
@@ -405,7 +419,18 @@ module foe_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The magnitude copy changes once a tracking pass, so it sits behind a leaf
+  // gate that reset also opens.
+  assign track_magnitude_write = rst || track_done;
+
+  foe_clock_gate u_track_magnitude_gate (
+    .clk         (clk),
+    .enable      (track_magnitude_write),
+    .test_enable (test_enable),
+    .gated_clk   (track_magnitude_clk)
+  );
+
+  always_ff @(posedge track_magnitude_clk) begin
     if (rst) begin
       core_track_magnitude <= '0;
     end else if (track_done) begin
