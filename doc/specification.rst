@@ -172,7 +172,10 @@ A tracking pass runs lane 0 at the pass frequency F, the current estimate.
 The running sums of the lane are sampled after 64 (m + 1) symbols, giving
 P_m = (XR, XI, YR, YI) for m = 0 to 15. The segment sums are the differences
 D_m = P_m - P_(m-1), with P_(-1) = 0, taken for each component as signed
-integers of magnitude at most 520,192.
+integers of magnitude at most 520,192. Outside the 16 sample cycles the
+refinement unit forces the sampled sums to zero ahead of its subtractors
+(operand isolation), because the lane's running sums change every cycle of
+a pass. This changes no result.
 
 For each segment and polarization a CORDIC in vectoring mode takes (x, y) =
 (D.XR, D.XI) for X and (D.YR, D.YI) for Y, in 26-bit signed arithmetic, with
@@ -557,6 +560,25 @@ each lane, metric and refinement. Each enable comes from a flop set one
 cycle ahead, so that it settles early in the cycle. Synthesis infers the
 leaf gates. The sequencer and the AXI domain have no root gate.
 
+Synthesis leaves a register ungated where its enable comes from the other
+clock, passes the asynchronous clear of the AXI reset synchronizer, or is
+late. Registers of that kind that change seldom have leaf gates in the RTL,
+each an instance of ``foe_clock_gate`` with ``scan_en`` on its test enable:
+
+=====================  ==========================================  =================================
+Unit                   Registers                                   Gate enable
+=====================  ==========================================  =================================
+``foe_capture``        the two copies of replica word 0            a window write to word 0 or 128
+``foe_sequencer``      pass settings (base, lanes, zoom, collect)  the launch of a pass
+``foe_sequencer``      copy of the tracking magnitude              reset, or the end of a tracking
+                                                                   pass
+``foe_registers``      settings and thresholds                     reset, or a register write
+``foe_registers``      each of the five event counters             reset, or an event of its kind
+=====================  ==========================================  =================================
+
+A gate whose registers have a reset opens in reset, so that the reset
+reaches them as it does the other registers.
+
 The port register is the exception to early enables, because a valid-only
 bus gives no warning of a block. Its valid and start bits are not gated. Its
 192 data bits load only while ``sym_valid`` is 1, through a leaf gate. With
@@ -624,7 +646,9 @@ gave a core of 165 um by 110 um. The first synthesis at the chosen lane count
 8,781.6 / 0.54 = 16,262 um2. As a 3:2 rectangle on whole rows and sites this
 is 156.06 um by 104.22 um (386 rows of 0.27 um). The die adds a margin of
 2.16 um, eight rows, on each side of the core, for 160.38 um by 108.54 um.
-This outline is the one frozen at RTL freeze.
+This outline is the one frozen at RTL freeze. From then on the floorplan
+takes it as 2,890 sites by 386 rows, and reports the utilization that a
+netlist gives it.
 
 11.2 Regions
 ------------
