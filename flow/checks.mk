@@ -27,7 +27,7 @@ KIT_CELL_MODELS   = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT
 
 OWN_CHECKS        = vt_share gated_flops power_ratios xprop scan_shift
 
-.PHONY: signoff checks checks-selftest $(OWN_CHECKS:%=check-%)
+.PHONY: signoff checks checks-selftest power-split $(OWN_CHECKS:%=check-%)
 
 # ------------------------------------------------------------------------------
 # Cell models for gate-level simulation
@@ -76,6 +76,16 @@ check-scan_shift: $(CELL_MODELS)
 check-power_ratios: $(CELL_MODELS)
 	$(power_ratios_command) --netlist $(FINAL_NETLIST) --layout $(FINAL_DEF) --work $(CHECKS_DIR)/power \
 	    --out $(CHECKS_DIR)/power_ratios.txt
+
+# The power check again with a per-instance report of each window, summed by
+# unit (an analysis, not a check: its table goes into the run records).
+power-split: $(CELL_MODELS)
+	$(power_ratios_command) --netlist $(FINAL_NETLIST) --layout $(FINAL_DEF) --work $(CHECKS_DIR)/power_split \
+	    --instances $(CHECKS_DIR)/power_split --out $(CHECKS_DIR)/power_split_ratios.txt || true
+	python3 scripts/power_split.py --netlist $(FINAL_NETLIST) --lef $(ALL_LEF) \
+	    $(foreach w,tracking acquisition idle,--report $(w)=$(CHECKS_DIR)/power_split/$(w).instances) \
+	    > $(CHECKS_DIR)/power_split.txt
+	cat $(CHECKS_DIR)/power_split.txt
 
 # Every check runs, and the target fails if any of them missed.
 checks:

@@ -72,6 +72,7 @@ def analyse(options, name, activity_file, layout, parasitics):
         "POWER_LAYER_RC": options.layer_rc,
         "POWER_SCOPE": "/".join(SCOPE),
         "POWER_ACTIVITY": activity_file,
+        "POWER_INSTANCES": os.path.join(options.instances, f"{name}.instances") if options.instances else "",
     })
     log = os.path.join(options.work, f"{name}_power.log")
     command = shlex.split(options.openroad) + [options.report_tcl]
@@ -92,6 +93,8 @@ def analyse(options, name, activity_file, layout, parasitics):
         if not row:
             raise PowerError(f"{name}: no {group} row in {log}")
         watts[group] = [float(value) for value in row.groups()]
+    if options.instances and not os.path.getsize(os.path.join(options.instances, f"{name}.instances")):
+        raise PowerError(f"{name}: the per-instance report is empty, see {log}")
     pins = int(annotated.group(1)) + int(unannotated.group(1))
     os.remove(activity_file)
     return watts, 100.0 * int(annotated.group(1)) / pins
@@ -110,6 +113,8 @@ def check(report, options):
         windows[name] = tuple(place.split(":"))
         report.note(f"WINDOW_OVERRIDE {name} {place}")
     os.makedirs(options.work, exist_ok=True)
+    if options.instances:
+        os.makedirs(options.instances, exist_ok=True)
     if os.path.exists(options.layout):
         layout, parasitics = options.layout, "extracted"
     elif os.path.exists(options.placed):
@@ -209,6 +214,7 @@ def main():
     parser.add_argument("--idle-limit", type=float, default=15.0)
     parser.add_argument("--tracking-limit", type=float, default=35.0)
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--instances", help="folder for a per-instance power report of each window")
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
     options = parser.parse_args()

@@ -37,3 +37,8 @@ if {$::env(POWER_PARASITICS) eq "extracted"} {
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_ACTIVITY)
 report_activity_annotation
 report_power -digits 6
+
+# On request, the power of every instance, for scripts/power_split.py
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+    report_power -instances [get_cells *] -digits 6 > $::env(POWER_INSTANCES)
+}
