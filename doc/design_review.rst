@@ -67,7 +67,7 @@ revised plan. The fixes are part of the specification.
 +---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
 | DR-8    | A tracking power window from block   | medium   | The tracking window runs from the   | bench run ``workload``, and the  |
 |         | completion to the estimate leaves    |          | first beat of a block to its        | ``scripts/power_ratios.py``      |
-|         | the 128 capture beats out of all     |          | estimate.                           |                                  |
+|         | the 128 capture beats out of all     |          | estimate.                           | (runs/r06 and r07)               |
 |         | workloads, so the 35% ratio is       |          |                                     |                                  |
 |         | measured low.                        |          |                                     |                                  |
 +---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
@@ -97,8 +97,9 @@ revised plan. The fixes are part of the specification.
 +---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
 | DR-13   | A synchronous core reset does not    | high     | The core reset forces all root      | bench run ``core_reset``         |
 |         | reach the flops behind closed root   |          | gates open and lasts at least 3     |                                  |
-|         | gates, so est_lock stays at 1 after  |          | core cycles.                        |                                  |
-|         | a reset during a locked idle.        |          |                                     |                                  |
+|         | gates, so est_lock stays at 1 after  |          | core cycles. Leaf gates written in  |                                  |
+|         | a reset during a locked idle.        |          | the RTL open in reset where their   |                                  |
+|         |                                      |          | registers have one.                 |                                  |
 +---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
 | DR-14   | A one-cycle AXI reset lets the slave | medium   | The AXI reset synchronizer asserts  | bench run ``axi_reset``          |
 |         | accept a transfer and lose it, and a |          | asynchronously, VALID and READY are |                                  |

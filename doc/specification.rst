@@ -892,3 +892,14 @@ Pin edges                  ``sym_*`` west, ``est_*`` east, AXI4-Lite,
                            pins south (section 11.4)
 Vt                         LVT throughout, SLVT on at most 28% of the cells
 =========================  ==================================================
+
+Changes after the freeze:
+
+=========  ==================================================================
+Commit     Change and reason
+=========  ==================================================================
+db3239d    Leaf gates on seldom-written registers and operand isolation in
+           refinement (sections 3.7 and 10.1). Reason: the power report of run
+           r06 put tracking power at 35.95% of acquisition power, above the
+           35% limit (runs/r07).
+=========  ==================================================================

@@ -16,9 +16,12 @@ r03    before e8786d7      GDS                +25.2     0         +6.7    0     
 r04    e27e3a4             GDS                +19.4     0         +8.9    0         0      9,936
 r05    e27e3a4             sign-off           +27.4     0         +8.6    0         0      6,636 cells
 r06    b2d24c9             sign-off           +22.9     0         +3.8    0         0      6,601 cells
+r07    26f4bef             sign-off           +18.2     0         +8.1    0         0      6,662 cells
 =====  ==================  =================  ========  ========  ======  ========  =====  ================
 
-The r01 slack is synthesis's own estimate of the layout. The r05 figures are
-the sign-off command's (setup_slack_ns, hold_slack_ns and cell_area_um2).
+The r01 slack is synthesis's own estimate of the layout. The r05 to r07
+figures are the sign-off command's (setup_slack_ns, hold_slack_ns and
+cell_area_um2); ``runs/signoff.csv`` holds those of r07, written by the
+sign-off command's ``--record``.
 The layout picture of the README, ``runs/layout.png``, is made from the
 final GDS by ``scripts/layout_image.py``.
