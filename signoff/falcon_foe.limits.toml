@@ -1,7 +1,7 @@
 # Falcon-FOE sign-off limits, from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000                  # ceiling: twice the planned 50,000
+cells = 78000                   # ceiling: twice the 39,000 cells measured at ten lanes
 
 [limits]
 ir_drop_pct = 2.5               # static drop per rail
@@ -58,12 +58,18 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-# Acquisition at eight lanes: 34 passes of about 1,030 cycles
+# Acquisition at ten lanes: 26 coarse and 2 zoom passes of about 1,030 cycles
 [[goal]]
 figure = "bench_max_acq_cycles"
-max = 35500
+max = 28840
 
 # Tracking: estimate out within 1,100 cycles of the last training symbol
 [[goal]]
 figure = "bench_max_track_latency_cycles"
 max = 1100
+
+# Outline frozen at RTL freeze: die 160.38 um by 108.54 um around a 3:2 core
+[[goal]]
+figure = "die_area_um2"
+min = 17407
+max = 17408
