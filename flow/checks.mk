@@ -25,7 +25,7 @@ VT_SUFFIXES       = $(patsubst %VT,%,$(ASAP7_USE_VT))
 CELL_MODELS       = $(VT_SUFFIXES:%=$(CHECKS_DIR)/cells/cells_%.v)
 KIT_CELL_MODELS   = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 
-OWN_CHECKS        = vt_share gated_flops power_ratios xprop scan_shift
+OWN_CHECKS        = vt_share gated_flops power_ratios idle_operands xprop scan_shift
 
 .PHONY: signoff checks checks-selftest power-split $(OWN_CHECKS:%=check-%)
 
@@ -60,6 +60,9 @@ power_ratios_command = python3 scripts/power_ratios.py --simulate $(SIMULATE) --
     --lef $(ALL_LEF) --liberty $(TT_LIB_FILES) --sdc $(SDC_FILE) --rcx-rules $(RCX_RULES) \
     --layer-rc $(PLATFORM_DIR)/setRC.tcl --placed $(PLACED_DEF) --threads $(CHECK_THREADS)
 
+idle_operands_command = python3 scripts/idle_operands.py --simulate $(SIMULATE) --cells $(CELL_MODELS) \
+    --models $(SRAM_MODELS) --bench tb/falcon_foe_tb.sv --lef $(ALL_LEF) --threads $(CHECK_THREADS)
+
 check-vt_share:
 	$(vt_share_command) --design $(FINAL_DEF) --out $(CHECKS_DIR)/vt_share.txt
 
@@ -76,6 +79,9 @@ check-scan_shift: $(CELL_MODELS)
 check-power_ratios: $(CELL_MODELS)
 	$(power_ratios_command) --netlist $(FINAL_NETLIST) --layout $(FINAL_DEF) --work $(CHECKS_DIR)/power \
 	    --out $(CHECKS_DIR)/power_ratios.txt
+
+check-idle_operands: $(CELL_MODELS)
+	$(idle_operands_command) --netlist $(FINAL_NETLIST) --work $(CHECKS_DIR)/idle --out $(CHECKS_DIR)/idle_operands.txt
 
 # The power check again with a per-instance report of each window, summed by
 # unit (an analysis, not a check: its table goes into the run records).
@@ -107,8 +113,18 @@ define expect_miss
 	    { echo "selftest: $(1) failed for another reason"; tail -5 $(SELFTEST_DIR)/$(1).txt; exit 1; }
 endef
 
+# Ties the enable of every clock gate whose output is one of the nets in
+# clocks, statement by statement.
+tie_enable_awk = BEGIN { count = split(clocks, list); for (i = 1; i <= count; i++) gated[".GCLK(" list[i] ")"] = 1 } \
+    { text = text $$0 "\n" } \
+    /;[ \t]*$$/ { for (key in gated) if (index(text, key)) sub(/\.ENA\([^)]*\)/, ".ENA(1\047b1)", text); \
+                  printf "%s", text; text = "" } \
+    END { printf "%s", text }
+
 # Bad inputs: every cell swapped to SLVT, every flop on the ungated root clock,
-# resets cut off, the scan enable held low, and the acquisition measured as idle.
+# resets cut off, the scan enable held low, the acquisition measured as idle,
+# and the operand register of the highest lane loaded in every clocked cycle,
+# which that lane sees through the last coarse and zoom passes.
 checks-selftest: $(CELL_MODELS)
 	@rm -rf $(SELFTEST_DIR)
 	@mkdir -p $(SELFTEST_DIR)
@@ -116,6 +132,11 @@ checks-selftest: $(CELL_MODELS)
 	sed -E '/^ *(SDF|DFF)/,/;$$/ s/\.CLK\([^)]*\)/.CLK(core_clk)/' $(FINAL_NETLIST) > $(SELFTEST_DIR)/ungated.v
 	sed -E "s/\((core_rst_n|axi_aresetn)\)/(1'b1)/" $(FINAL_NETLIST) > $(SELFTEST_DIR)/no_reset.v
 	sed -E "s/\(scan_en\)/(1'b0)/" $(FINAL_NETLIST) > $(SELFTEST_DIR)/no_scan_enable.v
+	lane=$$(grep -o 'g_lane\[[0-9]*\]\.u_lane\.operand\[' $(FINAL_NETLIST) | sed -E 's/[^0-9]//g' | sort -n | tail -1); \
+	clocks=$$(grep "g_lane\[$$lane\]\.u_lane\.operand\[" $(FINAL_NETLIST) | sed -nE 's/.*\.CLK\(([^)]*)\).*/\1/p' | sort -u); \
+	awk -v clocks="$$clocks" '$(tie_enable_awk)' $(FINAL_NETLIST) > $(SELFTEST_DIR)/idle_operand_enable.v; \
+	echo "selftest: lane $$lane, operand clocks" $$clocks; \
+	grep -q "ENA(1'b1)" $(SELFTEST_DIR)/idle_operand_enable.v
 	$(call expect_miss,vt_share,$(vt_share_command) --design $(SELFTEST_DIR)/all_slvt.def,slvt_share_pct)
 	$(call expect_miss,gated_flops,$(gated_flops_command) --netlist $(SELFTEST_DIR)/ungated.v,gated_flops_pct)
 	$(call expect_miss,xprop,$(xprop_command) --netlist $(SELFTEST_DIR)/no_reset.v \
@@ -124,6 +145,8 @@ checks-selftest: $(CELL_MODELS)
 	    --chains $(SCAN_ORDER) --work $(SELFTEST_DIR)/scan --log $(SELFTEST_DIR)/scan_run.log,scan_shift_mismatches)
 	$(call expect_miss,power_ratios,$(power_ratios_command) --netlist $(FINAL_NETLIST) --layout $(FINAL_DEF) \
 	    --window idle=workload:acq_start_ns:acq_end_ns --work $(SELFTEST_DIR)/power,idle_ratio_pct)
+	$(call expect_miss,idle_operands,$(idle_operands_command) --netlist $(SELFTEST_DIR)/idle_operand_enable.v \
+	    --work $(SELFTEST_DIR)/idle,idle_lane_toggles)
 	@echo "selftest: every check failed on its bad input"
 
 # ------------------------------------------------------------------------------
