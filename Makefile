@@ -127,6 +127,20 @@ units:
 	$(run_synthesis)
 	$(report_units)
 
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# The pictures read the final DEF as it stands and never start the flow, so a
+# missing DEF fails here instead of rebuilding the layout.
+PICTURES_DIR               = $(BUILD)/pictures
+PICTURE_INPUTS             = --def $(BUILD)/final.def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+.PHONY: pictures
+pictures:
+	$(PYTHON_EXE) scripts/unit_pictures.py $(PICTURE_INPUTS) --out $(PICTURES_DIR)
+	$(PYTHON_EXE) scripts/layout_image.py $(PICTURE_INPUTS) --out $(PICTURES_DIR)/routing.png
+
 clean:
 	rm -rf $(BUILD)/*
 
