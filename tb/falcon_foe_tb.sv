@@ -1244,6 +1244,16 @@ module falcon_foe_tb;
     traffic_done = 1'b1;
   endtask
 
+  // The core leaves reset at the fifth core edge after core_rst_n is first
+  // sampled high. A start beat at the edge before must be ignored, and a block
+  // whose first beat falls on that fifth edge must be taken.
+  task automatic start_after_core_reset(input int record);
+    int pool = int'(record_word(record, WORD_POOL));
+    drive_idle(3);
+    drive_beat(~block_beats[pool * BEATS], 1'b1);
+    send_record(record);
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] data;
     logic [1:0]  response;
@@ -1276,14 +1286,19 @@ module falcon_foe_tb;
     join_none
     wait_cycles(40);
     pulse_core_reset(1'b0, 1);
-    wait_cycles(40);
-    traffic_on = 1'b0;
-    wait (traffic_done);
-    settle_core_reset();
-    check_state(2);
+    fork
+      begin
+        wait_cycles(40);
+        traffic_on = 1'b0;
+        wait (traffic_done);
+        settle_core_reset();
+        check_state(2);
+      end
+      start_after_core_reset(3);
+    join
 
-    // Fresh acquisition
-    acquire_record(3);
+    // Fresh acquisition of the block that started as the reset ended
+    finish_record(3);
 
     // Mid-capture of a tracking block, with a two-cycle pulse.
     stage = "core reset during capture";
