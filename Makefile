@@ -52,7 +52,8 @@ settings_floorplan    = $(libraries) CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MAR
                         CAPTURE_WIDTH WEST_CHANNEL BANK_CHANNEL BANK_GAP BANK_A_MACROS BANK_B_MACROS \
                         REPLICA_MACRO METRIC_MACRO IO_PLACER_H IO_PLACER_V TAP_CELL_NAME TAPCELL_DISTANCE
 settings_scan_swap    = $(libraries) SCAN_EXCLUDE
-settings_power_grid   = $(libraries) PDN_STRAP_PITCH PDN_MESH_WIDTH PDN_MESH_PITCH PDN_PIN_LAYER
+settings_power_grid   = $(libraries) PDN_M9_WIDTH PDN_M9_PITCH PDN_M9_OFFSET PDN_M8_WIDTH PDN_M8_SPACING \
+                        PDN_M8_PITCH PDN_M8_OFFSET PDN_STACK_CUTS PDN_PIN_LAYER
 settings_global_place = $(libraries) DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                         CLOCK_WIRE_LAYER
 settings_scan_stitch  = $(libraries) SCAN_CHAINS
@@ -92,9 +93,11 @@ equivalence: $(BUILD)/detail_place.v
 early: $(BUILD)/detail_place.def
 	signoff run $(SIGNOFF) -j $(NUM_CORES) --early $<
 
+check_floorplan_command = python3 scripts/check_floorplan.py --config flow/config.mk \
+    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --floorplan $(BUILD)/floorplan.def --chains $(BUILD)/scan_chains.txt
+
 check-floorplan: $(BUILD)/floorplan.def $(BUILD)/detail_place.def
-	python3 scripts/check_floorplan.py --config flow/config.mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
-	    --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/detail_place.def --chains $(BUILD)/scan_chains.txt
+	$(check_floorplan_command) --placed $(BUILD)/detail_place.def
 
 # Every step runs, and the target fails if any of them did.
 CI_STEPS = function place equivalence early check-floorplan

@@ -123,8 +123,9 @@ tie_enable_awk = BEGIN { count = split(clocks, list); for (i = 1; i <= count; i+
 
 # Bad inputs: every cell swapped to SLVT, every flop on the ungated root clock,
 # resets cut off, the scan enable held low, the acquisition measured as idle,
-# and the operand register of the highest lane loaded in every clocked cycle,
-# which that lane sees through the last coarse and zoom passes.
+# the operand register of the highest lane loaded in every clocked cycle,
+# which that lane sees through the last coarse and zoom passes, and a supply
+# strap on M5.
 checks-selftest: $(CELL_MODELS)
 	@rm -rf $(SELFTEST_DIR)
 	@mkdir -p $(SELFTEST_DIR)
@@ -147,6 +148,13 @@ checks-selftest: $(CELL_MODELS)
 	    --window idle=workload:acq_start_ns:acq_end_ns --work $(SELFTEST_DIR)/power,idle_ratio_pct)
 	$(call expect_miss,idle_operands,$(idle_operands_command) --netlist $(SELFTEST_DIR)/idle_operand_enable.v \
 	    --work $(SELFTEST_DIR)/idle,idle_lane_toggles)
+	awk '{ print } /^ *- VDD / { wire = 1; next } wire && /\+ ROUTED/ { print "      NEW M5 24 + SHAPE STRIPE ( 10000 2160 ) ( 10000 106380 )"; wire = 0 }' \
+	    $(PLACED_DEF) > $(SELFTEST_DIR)/m5_strap.def
+	@echo "selftest: floorplan"
+	@if $(check_floorplan_command) --placed $(SELFTEST_DIR)/m5_strap.def > $(SELFTEST_DIR)/floorplan.log 2>&1; then \
+	    echo "selftest: floorplan passed its bad input"; exit 1; fi
+	@grep "^FAIL placed: 1 supply wires on M5 are longer than a landing pad" $(SELFTEST_DIR)/floorplan.log || \
+	    { echo "selftest: floorplan failed for another reason"; tail -5 $(SELFTEST_DIR)/floorplan.log; exit 1; }
 	@echo "selftest: every check failed on its bad input"
 
 # ------------------------------------------------------------------------------

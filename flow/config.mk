@@ -84,9 +84,19 @@ export SCAN_EXCLUDE      = u_core_reset.synchronizer* u_axi_reset.synchronizer*
 # Power grid
 # ------------------------------------------------------------------------------
 
-export PDN_STRAP_PITCH   = 5.4
-export PDN_MESH_WIDTH    = 1.6
-export PDN_MESH_PITCH    = 10.8
+# M9 straps of each net every 2.7 um, the first VDD strap centred 2.7 um into
+# the core, so that a stack feeds each rail every 2.7 um. The M8 straps sit on
+# every other rail of their net (rails repeat every 0.54 um a net, the first
+# VDD rail 0.27 um into the core), 0.07 um from the nearest strap of the other
+# net.
+export PDN_M9_WIDTH      = 0.6
+export PDN_M9_PITCH      = 2.7
+export PDN_M9_OFFSET     = 2.7
+export PDN_M8_WIDTH      = 0.2
+export PDN_M8_SPACING    = 0.07
+export PDN_M8_PITCH      = 1.08
+export PDN_M8_OFFSET     = 0.27
+export PDN_STACK_CUTS    = 2
 export PDN_PIN_LAYER     = M9
 
 # ------------------------------------------------------------------------------

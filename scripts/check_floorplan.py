@@ -28,6 +28,8 @@ CHAINS = 16
 SIGNAL_TOP = "M7"
 SUPPLY_LAYERS = {"M8", "M9"}
 SUPPLY_PIN_LAYER = "M9"
+STACK_LAYERS = ("M3", "M4", "M5", "M6", "M7")
+PAD_LIMIT = 1.0
 MACROS = {"fakeram7_128x64": 6, "fakeram7_256x32": 1, "fakeram_256x64": 1}
 PIN_SIDES = [
     ("west", ["sym_valid", "sym_start", "sym_data*"]),
@@ -38,6 +40,7 @@ PIN_SIDES = [
 ORIENTS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 
 faults = []
+VIA_SHAPES = {}
 
 
 def fault(text):
@@ -72,11 +75,23 @@ def read_lefs(paths):
     for path in paths:
         name = None
         pin = None
+        via = None
+        via_layer = None
         for line in open(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "MACRO":
+            if words[0] == "VIA" and len(words) > 1 and name is None:
+                via = words[1]
+                VIA_SHAPES[via] = defaultdict(list)
+            elif via and words[0] == "LAYER":
+                via_layer = words[1]
+            elif via and words[0] == "RECT":
+                x1, y1, x2, y2 = (float(value) for value in words[1:5])
+                VIA_SHAPES[via][via_layer].append((abs(x2 - x1), abs(y2 - y1)))
+            elif via and words[0] == "END" and len(words) > 1 and words[1] == via:
+                via = None
+            elif words[0] == "MACRO":
                 name = words[1]
                 macros[name] = {"size": None, "class": None, "pins": {}}
             elif name and words[0] == "SIZE":
@@ -137,6 +152,7 @@ def read_def(path):
         design["pins"][name] = {
             "location": (float(place.group(2)) / units, float(place.group(3)) / units) if place else None,
             "layer": layer.group(1) if layer else None,
+            "layers": set(re.findall(r"\+ LAYER (\S+)", statement)),
             "use": (re.search(r"\+ USE (\S+)", statement) or [None, "SIGNAL"])[1],
         }
 
@@ -152,10 +168,71 @@ def read_def(path):
         design["nets"][match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
     design["routed_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", text[text.find("\nNETS"):]))
 
+    for statement in statements(text, "VIAS"):
+        read_via(statement, units)
+
     design["supply_layers"] = set()
+    design["supply_wires"] = []
+    design["supply_vias"] = defaultdict(int)
     for statement in statements(text, "SPECIALNETS"):
+        net = re.match(r"- (\S+)", statement).group(1)
         design["supply_layers"] |= set(re.findall(r"(?:ROUTED|NEW) (M\d+)", statement))
+        for segment in re.split(r" (?=\+ ROUTED |NEW )", statement)[1:]:
+            read_segment(design, net, segment, units)
     return design
+
+
+def read_via(statement, units):
+    name = re.match(r"- (\S+)", statement).group(1)
+    shapes = VIA_SHAPES[name] = defaultdict(list)
+    rule = re.search(r"\+ CUTSIZE (\S+) (\S+) .*\+ LAYERS (\S+) \S+ (\S+) .*\+ CUTSPACING (\S+) (\S+) "
+                     r".*\+ ENCLOSURE (\S+) (\S+) (\S+) (\S+)", statement)
+    if rule:
+        cut_x, cut_y, bottom, top, space_x, space_y = rule.groups()[:6]
+        enclosure = [float(value) for value in rule.groups()[6:]]
+        rows, columns = (int(value) for value in (re.search(r"\+ ROWCOL (\d+) (\d+)", statement) or [0, 1, 1]).groups()) \
+            if re.search(r"\+ ROWCOL", statement) else (1, 1)
+        width = columns * float(cut_x) + (columns - 1) * float(space_x)
+        height = rows * float(cut_y) + (rows - 1) * float(space_y)
+        shapes[bottom].append(((width + 2 * enclosure[0]) / units, (height + 2 * enclosure[1]) / units))
+        shapes[top].append(((width + 2 * enclosure[2]) / units, (height + 2 * enclosure[3]) / units))
+        return
+    for layer, x1, y1, x2, y2 in re.findall(r"\+ RECT (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", statement):
+        shapes[layer].append((abs(float(x2) - float(x1)) / units, abs(float(y2) - float(y1)) / units))
+    if not shapes:
+        fault(f"via {name}: its shapes could not be read")
+
+
+def read_segment(design, net, segment, units):
+    match = re.match(r"(?:\+ ROUTED|NEW) (M\d+|V\d+|Pad) (\d+)(.*)", segment)
+    if not match:
+        fault(f"supply net {net}: unread wire '{segment[:60]}'")
+        return
+    layer, width, rest = match.group(1), int(match.group(2)) / units, match.group(3)
+    points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", rest)
+    tail = re.sub(r"\( [^)]*\)", "", rest).replace("+ SHAPE", "").split()
+    via = [word for word in tail if word not in ("STRIPE", "DRCFILL", "COREWIRE", "FOLLOWPIN", "RING", "PADRING",
+                                                   "BLOCKRING", "BLOCKWIRE", "IOWIRE", "FILLWIRE", "BLOCKAGEWIRE")]
+    if via:
+        design["supply_vias"][via[-1]] += 1
+        if len(points) > 1:
+            fault(f"supply net {net}: unread wire '{segment[:60]}'")
+        return
+    if "RECT" in rest or "POLYGON" in rest:
+        design["supply_wires"].append((net, layer, float("inf")))
+        return
+    previous = None
+    length = 0.0
+    for x, y in points:
+        point = [previous[0] if x == "*" else float(x) / units, previous[1] if y == "*" else float(y) / units] \
+            if previous else [float(x) / units, float(y) / units]
+        if previous:
+            length += abs(point[0] - previous[0]) + abs(point[1] - previous[1])
+        previous = point
+    if not points:
+        fault(f"supply net {net}: unread wire '{segment[:60]}'")
+        return
+    design["supply_wires"].append((net, layer, length + width))
 
 
 # ------------------------------------------------------------------------------
@@ -349,8 +426,8 @@ def check_pins(design, stage):
     if clock and clock["location"] and abs(clock["location"][0] - (x_min + x_max) / 2) > 0.05 * (x_max - x_min):
         wrong.append("core_clk is not at the middle of the south edge")
     for name, pin in design["pins"].items():
-        if pin["use"] in ("POWER", "GROUND") and pin["layer"] not in (None, SUPPLY_PIN_LAYER):
-            wrong.append(f"supply pin {name} on {pin['layer']}")
+        if pin["use"] in ("POWER", "GROUND") and pin["layers"] - {SUPPLY_PIN_LAYER}:
+            wrong.append(f"supply pin {name} on {', '.join(sorted(pin['layers'] - {SUPPLY_PIN_LAYER}))}")
     for text in wrong:
         fault(f"{stage}: pin {text}")
     if not wrong:
@@ -367,6 +444,30 @@ def check_layers(design, stage):
         fault(f"{stage}: supply wires above {SUPPLY_PIN_LAYER}")
     else:
         passed(f"{stage}: supply on {', '.join(sorted(design['supply_layers'], key=layer_number))}, signals up to {SIGNAL_TOP}")
+
+    # Between the rails and the mesh, supply metal is allowed only as the
+    # landing pads of via stacks: short patches and the vias' own shapes.
+    wires = [wire for wire in design["supply_wires"] if wire[1] in STACK_LAYERS]
+    long_wires = [wire for wire in wires if wire[2] > PAD_LIMIT]
+    if long_wires:
+        layers = sorted({wire[1] for wire in long_wires})
+        fault(f"{stage}: {len(long_wires)} supply wires on {', '.join(layers)} are longer than a landing pad "
+              f"({PAD_LIMIT} um), up to {max(wire[2] for wire in long_wires):.2f} um")
+    large = set()
+    for via, count in design["supply_vias"].items():
+        if via not in VIA_SHAPES:
+            fault(f"{stage}: supply via {via} has no definition")
+            continue
+        for layer, sizes in VIA_SHAPES[via].items():
+            if layer in STACK_LAYERS and any(max(size) > PAD_LIMIT for size in sizes):
+                large.add(f"{via} on {layer}")
+    if large:
+        fault(f"{stage}: supply vias with pads over {PAD_LIMIT} um: {', '.join(sorted(large)[:4])}")
+    if not design["supply_vias"]:
+        fault(f"{stage}: no supply via was read")
+    if not long_wires and not large and design["supply_vias"]:
+        passed(f"{stage}: on {STACK_LAYERS[0]} to {STACK_LAYERS[-1]} only stacks, "
+               f"{sum(design['supply_vias'].values())} vias and {len(wires)} pads of at most {PAD_LIMIT} um")
 
 
 def check_chains(design, lefs, settings, chain_file):

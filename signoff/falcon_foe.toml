@@ -121,14 +121,14 @@ reason = "asynchronous input of the specification, clearing both axi_clk synchro
 # ------------------------------------------------------------------------------
 
 # Feed points stand for the chip grid's vias onto the block's M9 straps, on
-# every fourth strap of each net (43.2 um) and every 36 um along it.
+# every sixteenth strap of each net (43.2 um) and every 36 um along it.
 [power]
 workload = "test=workload"
 sources.VDD = [["M9", 10.26, 18.0], ["M9", 10.26, 54.0], ["M9", 10.26, 90.0],
                ["M9", 53.46, 18.0], ["M9", 53.46, 54.0], ["M9", 53.46, 90.0],
                ["M9", 96.66, 18.0], ["M9", 96.66, 54.0], ["M9", 96.66, 90.0],
                ["M9", 139.86, 18.0], ["M9", 139.86, 54.0], ["M9", 139.86, 90.0]]
-sources.VSS = [["M9", 15.66, 18.0], ["M9", 15.66, 54.0], ["M9", 15.66, 90.0],
-               ["M9", 58.86, 18.0], ["M9", 58.86, 54.0], ["M9", 58.86, 90.0],
-               ["M9", 102.06, 18.0], ["M9", 102.06, 54.0], ["M9", 102.06, 90.0],
-               ["M9", 145.26, 18.0], ["M9", 145.26, 54.0], ["M9", 145.26, 90.0]]
+sources.VSS = [["M9", 11.61, 18.0], ["M9", 11.61, 54.0], ["M9", 11.61, 90.0],
+               ["M9", 54.81, 18.0], ["M9", 54.81, 54.0], ["M9", 54.81, 90.0],
+               ["M9", 98.01, 18.0], ["M9", 98.01, 54.0], ["M9", 98.01, 90.0],
+               ["M9", 141.21, 18.0], ["M9", 141.21, 54.0], ["M9", 141.21, 90.0]]
