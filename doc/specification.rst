@@ -14,9 +14,12 @@ Falcon-FOE specification
 
 Falcon-FOE is the data-aided frequency-offset acquisition engine of a
 coherent DSP. One instance sits between the equalizer and carrier recovery.
-It is built as one flat hard macro on ASAP7 with about 50,000 standard cells
-and eight SRAM macros, clocked at 1.0625 GHz at the SS corner (0.63 V, 100
-C). The top module and the sign-off level are both ``falcon_foe``.
+It is built as one flat hard macro on ASAP7 with eight SRAM macros, clocked
+at 1.0625 GHz at the SS corner (0.63 V, 100 C). At the 10 lanes built it
+has 38,732 standard cells after synthesis (record runs/r07). The plan
+estimated about 50,000, but the lane rule of section 13 allows at most 10
+lanes, and one lane measured about 2,400 cells where the plan assumed 4,500
+(runs/r01). The top module and the sign-off level are both ``falcon_foe``.
 
 Training blocks of 1,024 symbols arrive eight symbols a cycle, as 128 beats.
 The capture unit removes the known QPSK modulation and writes the block into
@@ -627,9 +630,9 @@ the RTL until the chains are stitched.
 11.1 Outline
 ------------
 
-The outline is a 3:2 rectangle at 54% starting utilization. It is computed
-again from the first synthesis and frozen at RTL freeze. The macro area
-comes from the macros listed below.
+The core, the area of the placement rows, is the 3:2 rectangle at 54%
+starting utilization. It is computed again from the first synthesis and
+frozen at RTL freeze. The macro area comes from the macros listed below.
 
 =====================  ===============  =====  ===========
 Macro                  Size (um)        Count  Area (um2)
@@ -645,7 +648,11 @@ gave a core of 165 um by 110 um. The first synthesis at the chosen lane count
 (section 13.2) measured 8,781.6 um2 of cells and SRAMs, so the core needs
 8,781.6 / 0.54 = 16,262 um2. As a 3:2 rectangle on whole rows and sites this
 is 156.06 um by 104.22 um (386 rows of 0.27 um). The die adds a margin of
-2.16 um, eight rows, on each side of the core, for 160.38 um by 108.54 um.
+2.16 um on each side of the core, for 160.38 um by 108.54 um. The margin
+keeps the pins and their first wires clear of the rows, and lets the supply
+straps run past the last rail to the die edge, where the chip grid meets
+them. At eight rows and 40 sites it keeps the rows on the row and site grid
+of the die.
 This outline is the one frozen at RTL freeze. From then on the floorplan
 takes it as 2,890 sites by 386 rows, and reports the utilization that a
 netlist gives it.
@@ -740,13 +747,36 @@ The densest edge, the west, has about 11 tracks for each pin.
 ---------------------------
 
 Signals route on M1 to M7. The supply mesh of VDD and VSS lies on M8 and M9,
-and the block's supply pins are its M9 straps. Both layers carry straps 1.6
-um wide, with a VDD and a VSS strap in every 10.8 um. Via stacks join the
-mesh to the M1 and M2 rails and to the M4 supply pins of the SRAMs. The
-static drop must stay within 2.5% of the supply on each rail, measured from
-the M9 pins, with 2.5 mW added for each SRAM as if it were accessed every
-cycle (20 mW in all). The drop of the chip grid above the M9 pins adds to
-this share.
+and the block's supply pins are its M9 straps. No supply wire runs on M3 to
+M7, where only the landing pads of via stacks stand. The grid is built as
+listed below.
+
+=================  ==========================================================
+Layer              Shapes
+=================  ==========================================================
+M1, M2             rails on every row edge, 0.018 um wide
+M9 (vertical)      straps 0.6 um wide, a VDD and a VSS strap in every 2.7 um,
+                   the first VDD strap 2.7 um into the core
+M8 (horizontal)    straps 0.2 um wide on every other rail of their net, a VDD
+                   and a VSS strap in every 1.08 um
+Stacks M2 to M9    at every crossing of a rail and an M9 strap of its net, two
+                   cuts wide, with pads of minimum width on M3 to M8
+Stacks M4 to M9    at every crossing of an SRAM supply pin and an M9 strap of
+                   its net, two cuts wide
+=================  ==========================================================
+
+M9 runs across the rails, so each rail is fed by a stack every 2.7 um. The
+M8 straps lie over rails of their own net and keep 0.07 um from the straps
+of the other net, so that they clear the stacks on the rails between them.
+Over the SRAMs they break where the SRAM stacks cross them. A stack takes
+about one track of each layer from M3 to M7 at each rail. The M9 pitch is set
+from the drop budget: at 5.4 um the drop reached 2.06% on VSS (run r08).
+
+The static drop must stay within 2.5% of the supply on each rail, measured
+from the chip grid's feed points on the M9 straps (every 43.2 um across and
+36 um along them), with 2.5 mW added for each SRAM as if it were accessed
+every cycle (20 mW in all). The drop of the chip grid above the M9 pins adds
+to this share.
 
 11.6 Clock tree
 ---------------
