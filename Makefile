@@ -150,3 +150,4 @@ clean:
 FORCE:
 include flow/backend.mk
 include flow/checks.mk
+include flow/reports.mk

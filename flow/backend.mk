@@ -73,9 +73,11 @@ BACKEND_STAGES = clock_tree global_route detail_route eco finish
 BACKEND_TCL    = flow/corners.tcl flow/checks.tcl
 BACKEND_SDC    = $(wildcard constraints/*.sdc)
 VIEW_LIBS      = $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib $(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib
+VIEW_LEF       = $(VIEWS_DIR)/$(DESIGN_NAME).lef
 PYTHON_EXE    ?= python3
 
-.PHONY: cts route eco final gds views clock-report
+.PHONY: cts route eco final gds views views-commit clock-report check-views check-views-selftest \
+        check-view-lef check-view-liberty check-view-slacks
 
 inputs_clock_tree   = $(BUILD)/detail_place.odb flow/clock_tree.tcl $(BACKEND_HOOKS) $(BACKEND_SDC) $(BACKEND_TCL)
 inputs_global_route = $(BUILD)/clock_tree.odb flow/global_route.tcl $(BACKEND_SDC) $(BACKEND_TCL)
@@ -129,13 +131,21 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib: export VIEW_CORNER = FF
 $(VIEW_LIBS): LOG_DIR = $(BUILD)/logs/views_$(VIEW_CORNER)
 $(VIEW_LIBS): $(STAMPS)/views.hash
 	$(call run_layout,views)
+$(VIEW_LEF): $(VIEWS_DIR)/$(DESIGN_NAME)_$(VIEWS_MAIN_CORNER).lib
 
 cts: $(BUILD)/clock_tree.odb
 route: $(BUILD)/detail_route.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v
 gds: $(BUILD)/final.gds
+# The power and IR reports come with the views.
 views: $(BUILD)/final.odb $(BUILD)/final.gds $(VIEW_LIBS)
+	@$(MAKE) --no-print-directory reports
+
+# committed copies of the abstract and the timing models
+views-commit: $(VIEW_LEF) $(VIEW_LIBS)
+	@mkdir -p views
+	cp $(VIEW_LEF) $(VIEW_LIBS) views/
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -146,3 +156,82 @@ clock-report: $(BUILD)/final.odb
 	$(LAYOUT) -exit scripts/clock_report.tcl > $(LOG_DIR)/clock_report.log 2>&1 || \
 	    { grep -E "^clock:|ERROR|^Error" $(LOG_DIR)/clock_report.log; cat $(BUILD)/reports/clock_report.txt; exit 1; }
 	@cat $(BUILD)/reports/clock_report.txt
+
+# ------------------------------------------------------------------------------
+# View checks
+# ------------------------------------------------------------------------------
+
+VIEW_CHECKS     = $(BUILD)/view_checks
+VIEW_SELFTEST   = $(VIEW_CHECKS)/selftest
+VIEW_SLACK_PCT  = 2
+
+check_view_lef_command = python3 scripts/check_views.py --design $(DESIGN_NAME) lef --layout $(BUILD)/final.def \
+    --config flow/config.mk --site-lef $(SC_LEF)
+
+check_view_liberty_command = python3 scripts/check_views.py --design $(DESIGN_NAME) liberty --lef $(VIEW_LEF)
+
+check_view_slacks_command = python3 scripts/check_views.py --design $(DESIGN_NAME) slacks --layout "$(LAYOUT) -exit" \
+    --script scripts/port_slacks.tcl --limit-pct $(VIEW_SLACK_PCT)
+
+check-view-lef:
+	$(check_view_lef_command) --lef $(VIEW_LEF) --out $(VIEW_CHECKS)/lef.txt
+
+check-view-liberty:
+	$(check_view_liberty_command) --liberty $(foreach corner,$(CORNERS),$(corner)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+	    --out $(VIEW_CHECKS)/liberty.txt
+
+check-view-slacks:
+	$(check_view_slacks_command) --corners $(CORNERS) \
+	    --liberty $(foreach corner,$(CORNERS),$(corner)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+	    --work $(VIEW_CHECKS)/slacks --out $(VIEW_CHECKS)/port_slacks.txt
+
+# Every check runs, and the target fails if any of them missed.
+check-views:
+	@rm -f $(VIEW_CHECKS)/lef.txt $(VIEW_CHECKS)/liberty.txt $(VIEW_CHECKS)/port_slacks.txt
+	@status=0; \
+	$(MAKE) -k check-view-lef check-view-liberty check-view-slacks || status=1; \
+	grep -H "^FIGURE\|^MISS\|^RESULT" $(VIEW_CHECKS)/lef.txt $(VIEW_CHECKS)/liberty.txt $(VIEW_CHECKS)/port_slacks.txt \
+	    || status=1; \
+	exit $$status
+
+# view_miss NAME, COMMAND, FIGURE[, LINE]: the check must fail on a miss of
+# FIGURE, and report LINE where the built view already misses FIGURE.
+define view_miss
+	@echo "selftest: $(1)"
+	@if $(2) --out $(VIEW_SELFTEST)/$(1).txt > $(VIEW_SELFTEST)/$(1).log 2>&1; then \
+	    echo "selftest: $(1) passed its bad input"; exit 1; fi
+	@grep "^MISS $(3)" $(VIEW_SELFTEST)/$(1).txt && grep "^$(or $(strip $(4)),MISS $(3))" $(VIEW_SELFTEST)/$(1).txt > /dev/null || \
+	    { echo "selftest: $(1) failed for another reason"; tail -5 $(VIEW_SELFTEST)/$(1).txt; exit 1; }
+endef
+
+# differs BAD, GOOD: a bad input must differ from the view it was made from.
+define differs
+	@if cmp -s $(1) $(2); then echo "selftest: $(1) is no different from $(2)"; exit 1; fi
+endef
+
+# Bad inputs: a pin moved 20 um off the east edge, a narrower outline, a LEF
+# that is missing, the hold arc of sym_valid deleted, a Liberty cut short, and
+# the fast model timed as the slow one.
+check-views-selftest:
+	@rm -rf $(VIEW_SELFTEST)
+	@mkdir -p $(VIEW_SELFTEST)
+	awk '/^ *PIN est_lock$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 -= 20; $$4 -= 20 } /^ *END est_lock$$/ { pin = 0 } 1' \
+	    $(VIEW_LEF) > $(VIEW_SELFTEST)/pin_moved.lef
+	sed -E 's/^( *SIZE )[0-9.]+/\1150.38/' $(VIEW_LEF) > $(VIEW_SELFTEST)/narrow.lef
+	perl -0pe 's/(pin\("sym_valid"\) \{.*?)\n *timing\(\) \{\n *related_pin : "core_clk";\n *timing_type : hold_rising;.*?\n {6}\}/$$1/s' \
+	    $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib > $(VIEW_SELFTEST)/no_hold_arc.lib
+	head -c 300000 $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib > $(VIEW_SELFTEST)/cut_short.lib
+	$(call differs,$(VIEW_SELFTEST)/pin_moved.lef,$(VIEW_LEF))
+	$(call differs,$(VIEW_SELFTEST)/narrow.lef,$(VIEW_LEF))
+	$(call differs,$(VIEW_SELFTEST)/no_hold_arc.lib,$(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib)
+	$(call view_miss,lef_pin_moved,$(check_view_lef_command) --lef $(VIEW_SELFTEST)/pin_moved.lef,lef_pins_off_plan,\
+	    PIN est_lock lies 20.000 um inside the east edge)
+	$(call view_miss,lef_narrow,$(check_view_lef_command) --lef $(VIEW_SELFTEST)/narrow.lef,lef_width_um)
+	$(call view_miss,lef_missing,$(check_view_lef_command) --lef $(VIEW_SELFTEST)/missing.lef,the check did not run)
+	$(call view_miss,liberty_no_hold_arc,$(check_view_liberty_command) \
+	    --liberty SS=$(VIEW_SELFTEST)/no_hold_arc.lib FF=$(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib,liberty_SS_faults,\
+	    ARC SS sym_valid has no hold arc against core_clk)
+	$(call view_miss,liberty_cut_short,$(check_view_liberty_command) --liberty SS=$(VIEW_SELFTEST)/cut_short.lib,the check did not run)
+	$(call view_miss,slacks_wrong_corner,$(check_view_slacks_command) --corners SS \
+	    --liberty SS=$(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib --work $(VIEW_SELFTEST)/slacks,port_slack_SS_worst_pct)
+	@echo "selftest: every view check failed on its bad input"

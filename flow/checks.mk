@@ -169,5 +169,5 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF) || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) clock-report check-floorplan || status=1; \
+	$(MAKE) clock-report check-floorplan check-views pictures || status=1; \
 	exit $$status

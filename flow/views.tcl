@@ -14,6 +14,29 @@ set name $::env(DESIGN_NAME)
 file mkdir $views
 
 # ------------------------------------------------------------------------------
+# Headers
+# ------------------------------------------------------------------------------
+
+# The committed LEF and Liberty must equal the built ones, so the tool's own
+# comment lines, which carry its version and build, give way to a fixed header.
+proc set_header {path open close lines} {
+    set file [open $path]
+    set kept {}
+    foreach line [split [read $file] "\n"] {
+        if {$open eq "#" && [regexp {^\s*#} $line]} continue
+        if {$open eq "/*" && [regexp {^\s*/\*.*\*/\s*$} $line]} continue
+        lappend kept $line
+    }
+    close $file
+    set file [open $path w]
+    foreach line $lines {
+        puts $file "$open $line$close"
+    }
+    puts -nonewline $file [join $kept "\n"]
+    close $file
+}
+
+# ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
 
@@ -55,6 +78,9 @@ read_spef $spef
 report_corners
 
 write_timing_model -scene $corner -library_name ${name}_$corner $views/${name}_$corner.lib
+set_header $views/${name}_$corner.lib "/*" " */" [list \
+    "${name}_$corner.lib: timing model of $name at $corner, written by make views (flow/views.tcl)" \
+    "Where two arcs join the same pins, the one with an sdf_cond holds the early times."]
 
 # ------------------------------------------------------------------------------
 # Abstract, netlist and constraints by mode
@@ -62,6 +88,7 @@ write_timing_model -scene $corner -library_name ${name}_$corner $views/${name}_$
 
 if {$corner eq $::env(VIEWS_MAIN_CORNER)} {
     write_abstract_lef -bloat_occupied_layers $views/$name.lef
+    set_header $views/$name.lef "#" "" [list "$name.lef: abstract of $name, written by make views (flow/views.tcl)"]
     write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] $views/$name.v
     foreach {mode sdc} $::env(VIEWS_MODES) {
         read_sdc -mode $mode $sdc
