@@ -57,6 +57,18 @@ input_ns = [0.0, 0.850]
 output_ns = [0.0, 0.850]
 
 # ------------------------------------------------------------------------------
+# Committed views
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/falcon_foe.lef"
+built = "build/falcon_foe/views/falcon_foe.lef"
+
+[[rebuilt]]
+committed = "views/falcon_foe_*.lib"
+built = "build/falcon_foe/views/falcon_foe_*.lib"
+
+# ------------------------------------------------------------------------------
 # SRAM macros
 # ------------------------------------------------------------------------------
 
