@@ -25,6 +25,9 @@ VT_SUFFIXES       = $(patsubst %VT,%,$(ASAP7_USE_VT))
 CELL_MODELS       = $(VT_SUFFIXES:%=$(CHECKS_DIR)/cells/cells_%.v)
 KIT_CELL_MODELS   = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 
+# Options of the whole sign-off run, such as -j 8 --record
+SIGNOFF_OPTIONS  ?=
+
 OWN_CHECKS        = vt_share gated_flops power_ratios idle_operands xprop scan_shift
 
 .PHONY: signoff checks checks-selftest power-split $(OWN_CHECKS:%=check-%)
@@ -167,7 +170,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) final gds views
 	status=0; \
-	signoff run $(SIGNOFF) || status=1; \
+	signoff run $(SIGNOFF) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) clock-report check-floorplan check-views pictures || status=1; \
 	exit $$status
