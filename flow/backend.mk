@@ -76,7 +76,7 @@ VIEW_LIBS      = $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib $(VIEWS_DIR)/$(DESIGN_NAME)_
 VIEW_LEF       = $(VIEWS_DIR)/$(DESIGN_NAME).lef
 PYTHON_EXE    ?= python3
 
-.PHONY: cts route eco final gds views views-commit clock-report check-views check-views-selftest \
+.PHONY: cts route eco final gds views views-commit clock-report crossing-report check-views check-views-selftest \
         check-view-lef check-view-liberty check-view-slacks
 
 inputs_clock_tree   = $(BUILD)/detail_place.odb flow/clock_tree.tcl $(BACKEND_HOOKS) $(BACKEND_SDC) $(BACKEND_TCL)
@@ -156,6 +156,25 @@ clock-report: $(BUILD)/final.odb
 	$(LAYOUT) -exit scripts/clock_report.tcl > $(LOG_DIR)/clock_report.log 2>&1 || \
 	    { grep -E "^clock:|ERROR|^Error" $(LOG_DIR)/clock_report.log; cat $(BUILD)/reports/clock_report.txt; exit 1; }
 	@cat $(BUILD)/reports/clock_report.txt
+
+# Paths between the two clocks, one corner a session. The skew that the two
+# clock pins may have is the smaller of the slacks that a late (or early)
+# axi_aclk takes from: hold into and setup out of the AXI domain (setup into
+# and hold out of it).
+crossing-report: $(BUILD)/final.odb
+	@mkdir -p $(LOG_DIR)
+	@for corner in $(CORNERS); do \
+	    CORNERS=$$corner $(LAYOUT) -exit scripts/crossing_report.tcl > $(LOG_DIR)/crossing_$$corner.log 2>&1 || \
+	        { grep -E "^crossing:|ERROR|^Error" $(LOG_DIR)/crossing_$$corner.log; exit 1; }; \
+	done
+	@cat $(CORNERS:%=$(BUILD)/reports/crossing_%.txt) | awk ' \
+	    $$1 == "PATH" { print; paths++; key = $$3 ">" $$4 " " $$5; \
+	        if (!(key in worst) || $$6 < worst[key]) worst[key] = $$6 } \
+	    END { if (paths != 4 * $(words $(CORNERS))) { print "crossing: paths missing"; exit 1 } \
+	        late = worst["core_clk>axi_clk hold"]; if (worst["axi_clk>core_clk setup"] < late) late = worst["axi_clk>core_clk setup"]; \
+	        early = worst["core_clk>axi_clk setup"]; if (worst["axi_clk>core_clk hold"] < early) early = worst["axi_clk>core_clk hold"]; \
+	        printf "FIGURE crossing_axi_late_ps %.1f\nFIGURE crossing_axi_early_ps %.1f\n", late, early; \
+	        if (late < 0 || early < 0) exit 1 }' | tee $(BUILD)/reports/crossing_report.txt
 
 # ------------------------------------------------------------------------------
 # View checks

@@ -172,5 +172,5 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) clock-report check-floorplan check-views pictures || status=1; \
+	$(MAKE) clock-report crossing-report check-floorplan check-views pictures || status=1; \
 	exit $$status
