@@ -8,6 +8,10 @@
 Falcon-FOE design review
 ========================
 
+----------------------
+1. Review of the plan
+----------------------
+
 The plan of the block was reviewed against the requirements by working
 concrete cases through it and recomputing its budgets. The table below
 keeps each finding with its failing case, its severity, the fix or the
@@ -115,4 +119,70 @@ revised plan. The fixes are part of the specification.
 |         | picks seven lanes, which need 40     |          | cells among 8, 9 and 10 only, and   | cells), and bench run            |
 |         | passes and cannot meet 35,500        |          | the value comes from the first      | ``workload`` (figure             |
 |         | cycles.                              |          | synthesis.                          | ``acq_cycles``)                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+
+----------------------------------------
+2. Findings of verification and layout
+----------------------------------------
+
+The table below keeps the findings that came from the project's own checks,
+the mutant check and the layout, in the same form.
+
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| Finding | Failing case                         | Severity | Fix or reason for none              | Covered by                       |
++=========+======================================+==========+=====================================+==================================+
+| V-1     | The supply grid laid VDD and VSS     | medium   | M9 straps run across the rails and  | runs/r08, ``make check-          |
+|         | straps on M7, a signal layer, and    |          | feed them, and the SRAMs' M4 pins,  | floorplan`` and its self-test    |
+|         | the floorplan check passed them      |          | through via stacks; thin M8 straps  |                                  |
+|         | because it asked only that M8 and M9 |          | lie over rails of their own net.    |                                  |
+|         | carry supply.                        |          | The floorplan check fails on any    |                                  |
+|         |                                      |          | supply wire on M3 to M7 longer than |                                  |
+|         |                                      |          | a landing pad.                      |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| V-2     | No figure showed that the operands   | medium   | The own check ``idle_operands``     | ``make checks`` (runs/r08) and   |
+|         | of idle lanes are held stable, as    |          | counts toggles of idle lanes'       | ``make checks-selftest``         |
+|         | the requirements ask.                |          | operand, table and product          |                                  |
+|         |                                      |          | registers in the gate-level         |                                  |
+|         |                                      |          | windows.                            |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| V-3     | Mutant: ``u_sequencer.newest_valid`` | low      | It changes only which of the two    | written reason; same-stimulus    |
+|         | stuck at 1 survives the bench.       |          | equal banks takes a block when      | comparison of the 11 bench runs  |
+|         |                                      |          | neither holds a block that the      | and of probe sequences           |
+|         |                                      |          | engine reads or will take, so the   | (runs/r08)                       |
+|         |                                      |          | engine reads the same data at the   |                                  |
+|         |                                      |          | same time and no port differs. The  |                                  |
+|         |                                      |          | register has no effect at the       |                                  |
+|         |                                      |          | ports. It is kept, because it makes |                                  |
+|         |                                      |          | the bank choice the one of section  |                                  |
+|         |                                      |          | 5.1 of the specification (bank A    |                                  |
+|         |                                      |          | when both are empty) at the cost of |                                  |
+|         |                                      |          | one flop.                           |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| V-4     | Mutant: lane 3's ``product_valid``   | low      | The stale products that it adds     | written reason; same-stimulus    |
+|         | reset to 1 survives.                 |          | once after a reset are never read,  | comparison with 32 resets across |
+|         |                                      |          | because every pass zeroes the sums  | a pass (runs/r08)                |
+|         |                                      |          | with its first product before the   |                                  |
+|         |                                      |          | result chain reads them at the pass |                                  |
+|         |                                      |          | end, and lane 3 does not feed       |                                  |
+|         |                                      |          | refinement.                         |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| V-5     | Mutant: ``zoom_start`` without reset | low      | A spurious pulse lasts at most one  | written reason; same-stimulus    |
+|         | survives.                            |          | cycle, inside the core reset of at  | comparison with a reset swept    |
+|         |                                      |          | least 3 cycles, and its only        | across the zoom start (runs/r08) |
+|         |                                      |          | reader, the metric hypothesis       |                                  |
+|         |                                      |          | counter, gives the reset priority.  |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| V-6     | Mutant: the test enable of event     | low      | The counter is then clocked in      | written reason                   |
+|         | counter 3's leaf gate stuck at 1     |          | every cycle, but it loads its count |                                  |
+|         | survives.                            |          | plus an event delta that is zero    |                                  |
+|         |                                      |          | whenever the gate would be closed,  |                                  |
+|         |                                      |          | so only clock power changes.        |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| V-7     | The placement differs from the       | low      | Only the macros, pins and keep-outs | ``make pictures`` and the unit   |
+|         | regions of section 11.2 of the       |          | bind global placement, which then   | centroids in runs/r08            |
+|         | specification: refinement and most   |          | places the units by wire length.    |                                  |
+|         | of the metric logic lie south of the |          | Lane 0 is still the lane nearest    |                                  |
+|         | bank columns, and the sequencer and  |          | refinement, and the routed block    |                                  |
+|         | register file lie in the middle of   |          | meets timing with no router marker. |                                  |
+|         | the west half.                       |          |                                     |                                  |
 +---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
