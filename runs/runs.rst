@@ -17,11 +17,16 @@ r04    e27e3a4             GDS                +19.4     0         +8.9    0     
 r05    e27e3a4             sign-off           +27.4     0         +8.6    0         0      6,636 cells
 r06    b2d24c9             sign-off           +22.9     0         +3.8    0         0      6,601 cells
 r07    26f4bef             sign-off           +18.2     0         +8.1    0         0      6,662 cells
+r08    03985f0             sign-off           +29.1     0         +7.3    0         0      6,666 cells
 =====  ==================  =================  ========  ========  ======  ========  =====  ================
 
-The r01 slack is synthesis's own estimate of the layout. The r05 to r07
+The r01 slack is synthesis's own estimate of the layout. The r05 to r08
 figures are the sign-off command's (setup_slack_ns, hold_slack_ns and
-cell_area_um2); ``runs/signoff.csv`` holds those of r07, written by the
+cell_area_um2); ``runs/signoff.csv`` holds those of r08, written by the
 sign-off command's ``--record``.
-The layout picture of the README, ``runs/layout.png``, is made from the
-final GDS by ``scripts/layout_image.py``.
+
+The pictures ``runs/placement.png``, ``runs/layout.png`` and
+``runs/clock_trees.png`` are those of ``make pictures`` in run r08, drawn
+from the final DEF by ``scripts/unit_pictures.py`` and
+``scripts/layout_image.py``. ``runs/ir_drop.png`` is the drop map of ``make
+reports`` in the same run, drawn by ``scripts/drop_map.py``.

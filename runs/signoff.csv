@@ -7,16 +7,16 @@ falcon_foe,bench_idle_start_ns,32272
 falcon_foe,bench_track_end_ns,38536
 falcon_foe,bench_track_latency_cycles,1057
 falcon_foe,bench_track_start_ns,37418
-falcon_foe,cell_area_um2,6662.07
+falcon_foe,cell_area_um2,6665.55
 falcon_foe,core_area_um2,16264.6
 falcon_foe,die_area_um2,17407.6
 falcon_foe,excepted_endpoints,507
 falcon_foe,exceptions,9
-falcon_foe,hold_slack_ns,0.008116
+falcon_foe,hold_slack_ns,0.007324
 falcon_foe,max_delays_ns,3.293
 falcon_foe,period_ns,0.941176
-falcon_foe,power_mw,36.3025
-falcon_foe,setup_slack_ns,0.018221
+falcon_foe,power_mw,36.2863
+falcon_foe,setup_slack_ns,0.029052
 falcon_foe,synth_cells,38732
 falcon_foe,timed_endpoints,30326
-falcon_foe,wire_length_um,248485
+falcon_foe,wire_length_um,247945
