@@ -832,7 +832,9 @@ Run             Covers
                 start, and events on consecutive core cycles
 ``core_reset``  core reset alone in mid-traffic at both phases of
                 ``axi_aclk``, a one-cycle pulse, an access in the first cycle
-                after, and a reset during a locked idle with closed gates
+                after, a block start on the fourth (ignored) and fifth
+                (taken) core edge after the release, and a reset during a
+                locked idle with closed gates
 ``axi_reset``   AXI reset alone in mid-traffic with responses pending and a
                 request waiting, a one-cycle pulse, and an access in the first
                 cycle after
@@ -855,11 +857,19 @@ Check                                    Covers
                                          count from 6 to 10
 ``scripts/check_floorplan.py``           utilization, keep-outs, pin sides, macro
                                          orientation, scan chains and routing layers of the
-                                         placed design against this specification
+                                         placed design against this specification, and no
+                                         supply wire on M3 to M7 beyond a stack's pads
 Scan shift simulation                    a pattern shifted through every chain
 Four-state simulation                    no control output unknown after reset
 Power ratios                             the targets of section 10.1 from the three
                                          workloads
+Idle-lane operands                       no toggle of an idle lane's operand, table or
+                                         product register in the gate-level windows
+``scripts/check_views.py``               the LEF's size and pins, the Liberty views' arcs,
+                                         and port slacks through each view against the
+                                         flat layout
+Crossing report                          the skew between the two clock pins that the
+                                         crossing paths tolerate
 Sign-off                                 the testbench on RTL and netlists, coverage,
                                          mutants, equivalence, crossings, timing in both
                                          modes at SS and FF, power grid, IR drop, DRC and
