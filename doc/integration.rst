@@ -13,36 +13,48 @@ Falcon-FOE integration notes
 --------
 
 Falcon-FOE is one flat hard macro on ASAP7 that sits between the equalizer
-and carrier recovery of the DSP. Its outline is a 3:2 rectangle, a core of
-156.06 um by 104.22 um inside a margin of 2.16 um (a die of 160.38 um by
-108.54 um), frozen at RTL freeze. The LEF gives the frozen size. The block routes signals on M1 to M7
-and carries its supply mesh on M8 and M9. Chip signals do not cross it.
-Ports, registers and bus behaviour are specified in the interface
-specification.
+and carrier recovery of the DSP. Its core is a 3:2 rectangle of 156.06 um by
+104.22 um inside a margin of 2.16 um, for a die of 160.38 um by 108.54 um,
+frozen at RTL freeze. The LEF abstract gives the die as its size and
+obstructs every layer from M1 to M9 over the whole die, so chip signals do
+not cross the block. The block routes signals on M1 to M7 and carries its
+supply mesh on M8 and M9. Ports, registers and bus behaviour are specified
+in the interface specification. Every figure below names the run that
+measured it, and the runs are recorded in ``runs/``.
 
 ---------
 2. Clocks
 ---------
 
-The block has the two clocks listed below.
+The block has the two clocks listed below. Insertion and skew are those of
+run r09 at SS, measured from the clock pin to the register clock pins.
 
-==============  ========  ==================  ===========  ==============  =====
-Pin             Edge      Functional period   Shift mode   Insertion       Skew
-==============  ========  ==================  ===========  ==============  =====
-``core_clk``    south     0.941176 ns         10 ns        at most 350 ps  80 ps
-``axi_aclk``    north     1.882353 ns         10 ns        at most 420 ps  80 ps
-==============  ========  ==================  ===========  ==============  =====
+==============  ========  ==================  ===========  ===============  ===========
+Pin             Edge      Functional period   Shift mode   Insertion (SS)   Skew (SS)
+==============  ========  ==================  ===========  ===============  ===========
+``core_clk``    south     0.941176 ns         10 ns        231.4 ps         26.4 ps
+``axi_aclk``    north     1.882353 ns         10 ns        227.8 ps         5.5 ps
+==============  ========  ==================  ===========  ===============  ===========
 
 ``axi_aclk`` is ``core_clk`` divided by two outside the block. Its rising
 edges must reach the pin together with every second rising edge of
 ``core_clk``, because the block times the paths between the two clocks as
 synchronous paths with both clocks starting at time zero. The ``axi_aclk``
-tree inside the block is balanced to the mean arrival of the ``core_clk``
-tree at the crossing registers. The Liberty views cannot describe these
-internal paths, so a difference between the two pin arrivals must stay
-within the crossing margin recorded in runs/ from the routed timing (to be
-measured). The uncertainty in the block's timing is 28 ps for setup and 8 ps
-for hold.
+tree inside the block is balanced to the ``core_clk`` tree, so the two
+insertion delays differ by under 4 ps. The Liberty views cannot describe the
+internal crossing paths, so the chip must hold the skew between the two
+clock pins within the margins below, which are the worst crossing slacks of
+run r09 (``make crossing-report``).
+
+==========================  ============  =======================================
+Skew at the pins            Tolerated     Bound by
+==========================  ============  =======================================
+``axi_aclk`` late           20.9 ps       hold into the AXI domain at FF
+``axi_aclk`` early          19.6 ps       hold into the core domain at FF
+==========================  ============  =======================================
+
+The uncertainty in the block's timing is 28 ps for setup and 8 ps for hold,
+and these margins come on top of it.
 
 ---------
 3. Resets
@@ -51,15 +63,27 @@ for hold.
 ``core_rst_n`` and ``axi_aresetn`` are active low and may come from
 asynchronous sources. Each is synchronized inside on its own clock.
 ``core_rst_n`` must stay low across at least one rising edge of
-``core_clk``. ``axi_aresetn`` takes effect at once, however short the pulse,
-and its path to the VALID and READY outputs is bounded so that they are low
-at the next edge of the master. Either domain may be reset alone, and the
-order of release is free. ``test_mode`` must be 0 in functional operation,
-because it holds both internal resets inactive.
+``core_clk``, and the internal core reset then lasts at least 3 core cycles.
+``axi_aresetn`` takes effect at once, however short the pulse, and its path
+to the VALID and READY outputs is bounded so that they are low at the next
+edge of the master. ``test_mode`` must be 0 in functional operation, because
+it holds both internal resets inactive.
 
-After reset the engine stays idle until CONTROL.ENABLE is set. The replica
-sequences are written through the replica window while ENABLE is 0, then the
-configuration, and then ENABLE.
+Either domain may be reset alone, and the order of release is free. A core
+reset alone returns the engine to idle, clears the estimate outputs and the
+core results, and raises no event on the AXI side; the engine starts again
+if CONTROL.ENABLE is still 1. An AXI reset alone returns the registers to
+their reset values, which clears ENABLE and stops the engine. After reset
+the engine stays idle until ENABLE is set. The replica sequences are written
+through the replica window while ENABLE is 0, then the configuration, and
+then ENABLE.
+
+The reset inputs are bounded by a maximum delay from the pin without clock
+latency. Their Liberty setup arcs subtract the block's insertion delay, so
+the views give them 180 ps (``core_rst_n``) and 206 ps (``axi_aresetn``)
+more slack than the flat layout at SS, and 112 ps and 126 ps at FF (run
+r09, ``make check-views``). The chip should time the reset inputs to the
+flat budget of section 4, not to the views.
 
 ---------------
 4. Port budgets
@@ -82,18 +106,30 @@ Ports                             Clock         Budget                          
                                                 after the edge
 ``s_axi_*`` outputs, ``irq``      ``axi_clk``   outside path up to 850 ps,       5 fF
                                                 0 ps hold
+``core_rst_n``                    none          at most 470 ps from the pin,
+                                                no hold check
+``axi_aresetn``                   none          at most 941 ps from the pin,
+                                                1,882 ps to the VALID and
+                                                READY outputs, no hold check
 ================================  ============  ===============================  =====
 
 Each input is timed with a ``BUFx4_ASAP7_75t_L`` driving it. The equalizer
 abuts the west edge, and carrier recovery lies farther away beyond the east
-edge, which is why the estimate has the larger budget.
+edge, which is why the estimate has the larger budget. A one-instance
+wrapper timed with each Liberty view gives port slacks within 2.1 ps (0.22%
+of the period) of the flat routed layout at SS and within 1.8 ps at FF, for
+inputs and outputs (run r09). The views' delay arcs carry no derate, while
+their setup and hold arcs include the block's 5% cell derate, so the chip
+should apply its own derate to the delay arcs. Where two arcs join the same
+pins, the one with an ``sdf_cond`` holds the early times.
 
 ------------
 5. Pin edges
 ------------
 
-The pins lie on the edges listed below, on M4 on the west and east edges and
-on M5 on the north and south edges.
+The signal pins lie on the edges listed below, on M4 on the west and east
+edges and on M5 on the north and south edges. ``core_clk`` is at the middle
+of the south edge.
 
 =====  =====================================================================  ====
 Edge   Ports                                                                  Pins
@@ -110,54 +146,108 @@ South  ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``,              36
 --------
 
 The block has one supply, VDD and VSS, at the library voltage of each corner
-(0.63 V at SS, 0.70 V at TT, 0.77 V at FF). Its supply pins are the M9
-straps of a mesh on M8 and M9, which via stacks join to the M1 and M2 rails
-and to the M4 supply pins of the SRAMs. The chip grid connects to these M9
-straps, which are 1.6 um wide with a VDD and a VSS strap in every 10.8 um.
+(0.63 V at SS, 0.70 V at TT, 0.77 V at FF). Its supply pins are its M9
+straps, which run the full height of the die. The grid is listed below.
 
-The static drop inside the block is held within 2.5% of the supply on each
-rail, measured from its M9 pins, with each SRAM taken at 2.5 mW as if it
-were accessed every cycle. The drop of the chip grid and package up to those
-pins adds to it and must be budgeted at chip level so that the sum meets the
-chip limit. The power and IR reports of the sign-off run give the block's
-current and drop (to be measured).
+=================  ==========================================================
+Layer              Shapes
+=================  ==========================================================
+M9 (pins)          straps 0.6 um wide, a VDD and a VSS strap in every 2.7 um,
+                   VDD centred at x = 4.86 um + k 2.7 um, VSS 1.35 um east of
+                   each, 57 straps a net
+M8                 straps 0.2 um wide on every other rail of their net
+M3 to M7           via stack pads only, at most 1 um
+M1, M2             rails on every row edge
+=================  ==========================================================
+
+The chip grid must reach the M9 straps from above. The static drop inside
+the block is held within 2.5% of the supply on each rail, with each SRAM
+taken at 2.5 mW as if it were accessed every cycle, and with the chip grid
+feeding every sixteenth strap of each net every 36 um along it (VDD at x =
+10.26, 53.46, 96.66 and 139.86 um, VSS 1.35 um east of each, y = 18, 54
+and 90 um). A chip grid with fewer feed points gives a larger drop. The
+drop of the chip grid and package up to those points adds to the block's
+and must be budgeted at chip level.
+
+The table below gives the figures at the typical corner (0.70 V) in the
+sign-off workload, from run r09.
+
+==================================  ==========================================
+Figure                              Value
+==================================  ==========================================
+Power, sign-off workload            36.29 mW, of which 20 mW are the SRAMs at
+                                    2.5 mW each
+Supply current                      52.05 mA (hand-off IR report)
+Static drop, VDD                    2.03%, 14.2 mV, at the supply pins of
+                                    capture bank A0
+Static drop, VSS                    1.66%, 11.6 mV, at a clock buffer in the
+                                    capture channel
+Acquisition window                  19.19 mW
+Tracking window                     6.61 mW (34.43% of acquisition)
+Idle window                         1.88 mW, of which 0.85 mW in standard
+                                    cells (4.42% of acquisition)
+SLVT share                          5.81% of the cells, LVT the rest
+==================================  ==========================================
+
+The drop figures are the sign-off command's. The hand-off IR report of
+``make reports`` reads 1.86% and 1.50% with the same feed points and the
+same worst nodes, and its map is ``runs/ir_drop.png``.
 
 -------
 7. Scan
 -------
 
 The scan ports are ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and
-``scan_out[15:0]``. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The
-16 chains are balanced within each clock domain, and the AXI-domain flops
-take the highest-numbered chains so that no chain changes clock. In shift
-mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
-``scan_en`` drives the test enable of all clock gates. The chain lengths are
-recorded with the scan insertion run (to be measured).
+``scan_out[15:0]``. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. In
+shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100
+MHz. ``scan_en`` drives the test enable of all clock gates. The chains hold
+6,823 flops, balanced within each clock domain, and the reset synchronizers
+are on no chain. The scan flops have only an inverted output, so a chain
+with an odd number of flops gives its data inverted at ``scan_out``. The
+table below gives the chains of run r09.
+
+==================  ======  =====  ========
+Chains              Clock   Flops  Inverted
+==================  ======  =====  ========
+0, 2, 4, ..., 12    core    435    yes
+1, 3, 5, ..., 13    core    436    no
+14                  core    436    no
+15                  AXI     290    no
+==================  ======  =====  ========
 
 -----------------
 8. Hand-off views
 -----------------
 
-``make views`` builds the views below in ``build/falcon_foe/views/`` from the routed
-database, running the flow first where it has not run. They are build
-products and are not kept in the repository.
+``make views`` builds the views below from the routed database, and ``make
+check-views`` checks them. The LEF abstract and the two Liberty views are
+also kept in ``views/``, and every sign-off run compares them with the ones
+it rebuilds. The other views are build products under
+``build/falcon_foe/``.
 
-=========================  ================================  ================================
-View                       File                              Corner or mode
-=========================  ================================  ================================
-Layout                     ``../final.gds`` (``make gds``)
-Abstract                   ``falcon_foe.lef``
-Timing model, slow         ``falcon_foe_SS.lib``             SS, 0.63 V, 100 C
-Timing model, fast         ``falcon_foe_FF.lib``             FF, 0.77 V, 0 C
-Netlist                    ``falcon_foe.v``                  routed, with scan
-Parasitics, slow           ``falcon_foe_SS.spef``            SS
-Parasitics, fast           ``falcon_foe_FF.spef``            FF
-Constraints                ``falcon_foe_func.sdc``           ``func``
-Constraints                ``falcon_foe_shift.sdc``          ``shift``
-=========================  ================================  ================================
+=========================  ==================================  ==============================
+View                       File                                Corner or mode
+=========================  ==================================  ==============================
+Layout                     ``final.gds``
+Abstract                   ``views/falcon_foe.lef``
+Timing model, slow         ``views/falcon_foe_SS.lib``         SS, 0.63 V, 100 C
+Timing model, fast         ``views/falcon_foe_FF.lib``         FF, 0.77 V, 0 C
+Netlist                    ``views/falcon_foe.v``              routed, with scan
+Parasitics                 ``views/falcon_foe_SS.spef``,       SS and FF
+                           ``views/falcon_foe_FF.spef``
+Constraints                ``views/falcon_foe_func.sdc``,      ``func`` and ``shift``
+                           ``views/falcon_foe_shift.sdc``
+Power report               ``reports/power_report.txt``        TT, workload and windows
+IR report and map          ``reports/ir_report.txt``,          TT, workload
+                           ``reports/ir_drop.png``
+=========================  ==================================  ==============================
 
 Each Liberty view is written with one corner loaded and from constraints
 without driving cells, so that the chip's own drivers are timed against it.
-The SRAM views of the kit are typical only and are derated by 10% at
-sign-off, and figures that rest on them are estimates. ``make signoff``
-rebuilds the block from a clean checkout and gives the power and IR reports.
+The LEF obstructs M8 and M9 too, so the chip reaches the supply only through
+the M9 pin shapes.
+
+The kit's SRAM views are typical only and have no layout. Sign-off derates
+their timing by 10%, so every path into or out of an SRAM, the SRAMs' power
+and their share of the drop are estimates. DRC and LVS see the SRAMs as
+black boxes, taken as their LEF pins.

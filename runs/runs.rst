@@ -18,9 +18,10 @@ r05    e27e3a4             sign-off           +27.4     0         +8.6    0     
 r06    b2d24c9             sign-off           +22.9     0         +3.8    0         0      6,601 cells
 r07    26f4bef             sign-off           +18.2     0         +8.1    0         0      6,662 cells
 r08    03985f0             sign-off           +29.1     0         +7.3    0         0      6,666 cells
+r09    e785ba5             release            +29.1     0         +7.3    0         0      6,666 cells
 =====  ==================  =================  ========  ========  ======  ========  =====  ================
 
-The r01 slack is synthesis's own estimate of the layout. The r05 to r08
+The r01 slack is synthesis's own estimate of the layout. The r05 to r09
 figures are the sign-off command's (setup_slack_ns, hold_slack_ns and
 cell_area_um2); ``runs/signoff.csv`` holds those of r08, written by the
 sign-off command's ``--record``.
