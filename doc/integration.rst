@@ -118,11 +118,11 @@ abuts the west edge, and carrier recovery lies farther away beyond the east
 edge, which is why the estimate has the larger budget. A one-instance
 wrapper timed with each Liberty view gives port slacks within 2.1 ps (0.22%
 of the period) of the flat routed layout at SS and within 1.8 ps at FF, for
-inputs and outputs (run r09). The flat run is timed there without the
-credit for the clock path that a port's register shares with the reference
-register of its budget, because a top does not see that path inside the
-block. With the credit, the flat run gives some outputs more slack than the
-views do, by more than 2% of the period. The views' delay arcs carry no derate, while
+inputs and outputs (run r09). The flat run is timed there without the credit
+for the clock path that a port's register shares with the reference register
+of its budget, because a top does not see that path inside the block. With
+the credit, the flat run gives some outputs more slack than the views do, by
+more than 2% of the period. The views' delay arcs carry no derate, while
 their setup and hold arcs include the block's 5% cell derate, so the chip
 should apply its own derate to the delay arcs. Where two arcs join the same
 pins, the one with an ``sdf_cond`` holds the early times.
