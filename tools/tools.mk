@@ -32,3 +32,19 @@ endef
 define run_equivalence
 	tools/equivalence.sh $(1)
 endef
+
+# run_synthesis_in DIR, ENVIRONMENT: synthesis with the settings given as
+# environment assignments, its netlist and log into DIR
+define run_synthesis_in
+	@mkdir -p $(1)
+	$(2) SYNTH_DIR=$(1) $(SYNTHESIS) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	@grep -E "FLOW-040|wns|tns" $(1)/synth.log
+endef
+
+# run_script SCRIPT, LOG, ENVIRONMENT: a flow script outside flow/, with the
+# settings given as environment assignments
+define run_script
+	@mkdir -p $(dir $(2))
+	$(3) $(LAYOUT) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	@tools/log_excerpt.sh $(2)
+endef
