@@ -39,7 +39,7 @@ ir_session = IR_THREADS=$(REPORTS_THREADS) IR_LIBERTY='$(TT_LIB_FILES)' IR_DATAB
     IR_GRID_LAYER_RC='$(GRID_LAYER_RC)' IR_SUPPLY_VOLTS=$(SUPPLY_VOLTS) IR_SRAM_POWER_MW=$(SRAM_ACCESS_MW) \
     IR_SCOPE=falcon_foe_tb/dut IR_ACTIVITY=$(REPORTS_WORK)/workload.vcd $(LAYOUT) -exit scripts/ir_report.tcl
 
-.PHONY: reports reports-inputs reports-power reports-workload reports-ir reports-selftest
+.PHONY: reports reports-inputs reports-power reports-workload reports-ir reports-selftest drop-map drop-map-selftest
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -80,12 +80,28 @@ reports-workload: reports-inputs $(CELL_MODELS)
 
 # The dump is large and is removed once the session has read it.
 reports-ir: reports-workload
-	rm -rf $(IR_DIR) $(REPORTS_DIR)/ir_drop.png
+	rm -rf $(IR_DIR)
 	python3 scripts/ir_sources.py --config $(REPORTS_CONFIG) --out $(REPORTS_WORK)/sources.txt
 	IR_SOURCES=$(REPORTS_WORK)/sources.txt IR_OUTPUT=$(IR_DIR) $(ir_session) > $(IR_LOG) 2>&1 || \
 	    { grep -E "^Error|ERROR" $(IR_LOG); exit 1; }
 	rm -f $(REPORTS_WORK)/workload.vcd
-	$(PYTHON_EXE) scripts/drop_map.py --log $(IR_LOG) --voltage-dir $(IR_DIR) --image $(REPORTS_DIR)/ir_drop.png
+
+# ------------------------------------------------------------------------------
+# Drop map
+# ------------------------------------------------------------------------------
+
+# The map draws the sign-off command's own analysis, whose figures bind, so it
+# runs after the sign-off and fails on a run folder that judged another layout.
+# That analysis takes M8 and M9 at 0.401 ohm/sq, not the 0.336 and 0.356
+# ohm/sq of GRID_LAYER_RC, so its worst drop lies about 1 mV above the
+# session's.
+SIGNOFF_RESULTS   ?= build/signoff/$(DESIGN_NAME)
+
+drop-map:
+	rm -f $(REPORTS_DIR)/ir_drop.png
+	@mkdir -p $(REPORTS_DIR)
+	$(PYTHON_EXE) scripts/drop_map.py --signoff $(SIGNOFF_RESULTS) --layout $(BUILD)/final.def \
+	    --image $(REPORTS_DIR)/ir_drop.png
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -108,7 +124,7 @@ reports: reports-power reports-ir
 # earlier make reports.
 REPORTS_SELFTEST = $(REPORTS_WORK)/selftest
 
-reports-selftest: reports-inputs
+reports-selftest: drop-map-selftest reports-inputs
 	@rm -rf $(REPORTS_SELFTEST)
 	@mkdir -p $(REPORTS_SELFTEST)/empty
 	@echo "selftest: missing layout"
@@ -132,3 +148,21 @@ reports-selftest: reports-inputs
 	    echo "selftest: an IR log without its last solution passed"; exit 1; fi
 	@cat $(REPORTS_SELFTEST)/cut.err
 	@echo "selftest: every bad input failed"
+
+# The voltage file loses its last 1,000 pins at a line end, where every line
+# left still parses. The other files are links into the sign-off's run folder.
+MAP_SELFTEST = $(REPORTS_DIR)/map_selftest
+
+drop-map-selftest:
+	@rm -rf $(MAP_SELFTEST)
+	@mkdir -p $(MAP_SELFTEST)/signoff/ir $(MAP_SELFTEST)/signoff/placement
+	@echo "selftest: drop map with a cut voltage file"
+	@ln -s $(abspath $(SIGNOFF_RESULTS))/report.json $(MAP_SELFTEST)/signoff/report.json
+	@ln -s $(abspath $(SIGNOFF_RESULTS))/placement/survey.tsv $(MAP_SELFTEST)/signoff/placement/survey.tsv
+	@ln -s $(abspath $(SIGNOFF_RESULTS))/ir/* $(MAP_SELFTEST)/signoff/ir/
+	@rm $(MAP_SELFTEST)/signoff/ir/VDD.voltage.csv
+	@head -n -1000 $(SIGNOFF_RESULTS)/ir/VDD.voltage.csv > $(MAP_SELFTEST)/signoff/ir/VDD.voltage.csv
+	@if $(PYTHON_EXE) scripts/drop_map.py --signoff $(MAP_SELFTEST)/signoff --image $(MAP_SELFTEST)/cut.png \
+	    2> $(MAP_SELFTEST)/cut.err; then echo "selftest: a cut voltage file passed"; exit 1; fi
+	@grep "VDD.voltage.csv gives no voltage for 1000 of" $(MAP_SELFTEST)/cut.err || \
+	    { echo "selftest: the drop map failed for another reason"; cat $(MAP_SELFTEST)/cut.err; exit 1; }

@@ -237,7 +237,7 @@ def ir_report(options, supplies, drops, srams, grid, feeds, layer_rc, supply_mw,
     lines += [
         "",
         "Mean mV is over all supply pins of the net, fill and tap cells included. The voltage of every",
-        f"pin is in ir/NET.voltage.csv, and ir_drop.png maps the drop. The power nets are {', '.join(power_nets)}.",
+        f"pin is in ir/NET.voltage.csv. The power nets are {', '.join(power_nets)}.",
     ]
     return "\n".join(lines) + "\n"
 
