@@ -160,21 +160,33 @@ clock-report: $(BUILD)/final.odb
 # Paths between the two clocks, one corner a session. The skew that the two
 # clock pins may have is the smaller of the slacks that a late (or early)
 # axi_aclk takes from: hold into and setup out of the AXI domain (setup into
-# and hold out of it).
-crossing-report: $(BUILD)/final.odb
-	@mkdir -p $(LOG_DIR)
+# and hold out of it). Each is measured with the clocks' own uncertainty and
+# must reach the target.
+CROSSING_UNCERTAINTY = 28 8
+CROSSING_TARGET      = 0
+
+# crossing_report FOLDER, SDC, TARGET: the report of the final database in FOLDER
+define crossing_report
+	@mkdir -p $(1)/logs $(1)/reports
 	@for corner in $(CORNERS); do \
-	    CORNERS=$$corner $(LAYOUT) -exit scripts/crossing_report.tcl > $(LOG_DIR)/crossing_$$corner.log 2>&1 || \
-	        { grep -E "^crossing:|ERROR|^Error" $(LOG_DIR)/crossing_$$corner.log; exit 1; }; \
+	    RESULTS_DIR=$(1) SDC_FILE=$(2) CROSSING_UNCERTAINTY='$(CROSSING_UNCERTAINTY)' CROSSING_TARGET=$(3) \
+	    CORNERS=$$corner $(LAYOUT) -exit scripts/crossing_report.tcl > $(1)/logs/crossing_$$corner.log 2>&1 || \
+	        { grep -E "^crossing:|ERROR|^Error" $(1)/logs/crossing_$$corner.log; exit 1; }; \
 	done
-	@cat $(CORNERS:%=$(BUILD)/reports/crossing_%.txt) | awk ' \
+	@cat $(CORNERS:%=$(1)/reports/crossing_%.txt) | awk -v target=$(3) ' \
 	    $$1 == "PATH" { print; paths++; key = $$3 ">" $$4 " " $$5; \
 	        if (!(key in worst) || $$6 < worst[key]) worst[key] = $$6 } \
-	    END { if (paths != 4 * $(words $(CORNERS))) { print "crossing: paths missing"; exit 1 } \
+	    $$1 == "ENDPOINTS" { print; counts++ } \
+	    END { if (paths != 4 * $(words $(CORNERS)) || counts != paths) { print "crossing: paths missing"; exit 1 } \
 	        late = worst["core_clk>axi_clk hold"]; if (worst["axi_clk>core_clk setup"] < late) late = worst["axi_clk>core_clk setup"]; \
 	        early = worst["core_clk>axi_clk setup"]; if (worst["axi_clk>core_clk hold"] < early) early = worst["axi_clk>core_clk hold"]; \
 	        printf "FIGURE crossing_axi_late_ps %.1f\nFIGURE crossing_axi_early_ps %.1f\n", late, early; \
-	        if (late < 0 || early < 0) exit 1 }' | tee $(BUILD)/reports/crossing_report.txt
+	        if (late < target || early < target) { printf "MISS crossing skew under the target of %s ps\n", target; exit 1 } }' \
+	    | tee $(1)/reports/crossing_report.txt
+endef
+
+crossing-report: $(BUILD)/final.odb
+	$(call crossing_report,$(BUILD),$(SDC_FILE),$(CROSSING_TARGET))
 
 # ------------------------------------------------------------------------------
 # View checks
