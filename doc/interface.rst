@@ -223,10 +223,18 @@ starts just after a read of STATUS has been taken.
 
 PEAK, PEAK_METRIC and SIDELOBE_METRIC change at the end of each acquisition,
 locked or failed, and TRACK_MAGNITUDE at the end of each tracking pass.
-ENABLE takes effect as section 10 describes. GAIN is read at each tracking
-update. SEQUENCE and the other configuration registers should be written
-only while ENABLE is 0, because the point within a pass at which a change
-takes effect is not specified.
+ENABLE takes effect as section 10 describes. GAIN and TRACK_MIN are read at
+each tracking update and may be written at any time. A write to either
+takes effect on every tracking estimate whose ``est_valid`` strobe is
+asserted at least two ``core_clk`` cycles after the write's
+``s_axi_bvalid`` is asserted. An estimate whose strobe comes earlier, in the
+same cycle as BVALID or one cycle after it, still uses the old value. For
+TRACK_MIN the value is used by the magnitude check of the update, which
+clears ``est_lock`` and raises LOCK_LOST when the magnitude is below it.
+Release 1.0 took the new value one cycle sooner, from a strobe one cycle
+after BVALID. SEQUENCE and the other configuration registers should be
+written only while ENABLE is 0, because the point within a pass at which a
+change takes effect is not specified.
 
 ---------------
 7. SRAM windows
