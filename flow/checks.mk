@@ -164,13 +164,19 @@ checks-selftest: $(CELL_MODELS)
 # Full sign-off
 # ------------------------------------------------------------------------------
 
-# Every stage is rebuilt from the sources. The sign-off command and the own
-# checks both run, and the target fails if either did.
+# Every stage is rebuilt from the sources, release 1.0 first and then the
+# 1.1 ECO on its database. The sign-off command and the own checks run for
+# both, and the target fails if any of them did.
 signoff:
 	$(MAKE) clean
+	rm -rf $(ECO_BUILD)
 	$(MAKE) final gds views
+	$(MAKE) eco eco-views
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) clock-report crossing-report check-floorplan check-views pictures || status=1; \
+	$(MAKE) -k clock-report crossing-report check-floorplan check-views pictures drop-map || status=1; \
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) -k eco-checks eco-clock-report eco-crossing-report eco-check-floorplan eco-check-views eco-pictures \
+	    eco-drop-map || status=1; \
 	exit $$status
