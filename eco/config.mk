@@ -55,6 +55,7 @@ ECO_SPARE_SETTINGS        = SPARE_COLUMNS SPARE_ROWS SPARE_REACH SPARE_GROUPS SP
 # The hold buffers give more delay a site than BUFx2, so the crossings need
 # fewer new cells and nets. The flow's list bars them with every *xp* cell,
 # and the repair frees them again.
+export ECO_HOOKS           = tools/eco_hooks.tcl
 export ECO_HOLD_CELLS      = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export ECO_SETUP_MARGIN    = 0
 export ECO_HOLD_MARGIN     = 5

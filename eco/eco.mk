@@ -82,7 +82,7 @@ eco_corners            = TECH_LEF SC_LEF ADDITIONAL_LEFS CORNERS SS_LIB_FILES FF
 eco_inputs_edit        = $(ECO_START) $(ECO_NETLIST) eco/edit.tcl eco/spares.tcl $(BACKEND_TCL)
 eco_settings_edit      = $(eco_corners) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_SEED \
                          ECO_COPIES ECO_COPY_FLOP ECO_COPY_INVERTER $(ECO_SPARE_SETTINGS)
-eco_inputs_repair      = $(ECO_BUILD)/eco_edit.odb eco/repair.tcl $(ECO_SDC) constraints/falcon_foe_ports.sdc $(BACKEND_TCL)
+eco_inputs_repair      = $(ECO_BUILD)/eco_edit.odb eco/repair.tcl $(ECO_HOOKS) $(ECO_SDC) constraints/falcon_foe_ports.sdc $(BACKEND_TCL)
 eco_settings_repair    = $(eco_corners) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
                          ROUTE_SEED RCX_RULES ECO_HOLD_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 eco_inputs_finish      = $(ECO_BUILD)/eco.odb flow/finish.tcl $(BACKEND_TCL)

@@ -5,6 +5,7 @@
 
 source flow/corners.tcl
 source flow/checks.tcl
+source $::env(ECO_HOOKS)
 read_db $::env(RESULTS_DIR)/eco_edit.odb
 set ::clock_tree_built 1
 read_constraints $::env(ECO_SDC)
@@ -68,14 +69,14 @@ global_route -start_incremental
 foreach corner $::env(CORNERS) {
     if {[worst_slack -max -corner $corner] < $::env(ECO_SETUP_MARGIN)} {
         puts "eco: repairing setup at $corner"
-        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$eco_repair_options
         break
     }
 }
 # Hold is met by delay cells alone: no start cell moves or shrinks, and the
 # clock tree stays as built.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
-    -skip_size_down -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_vt_swap
+    -skip_size_down -skip_pin_swap -skip_gate_cloning -skip_vt_swap {*}$eco_repair_options
 
 # Only new cells may move, so the rest keep their wires.
 set changed {}
