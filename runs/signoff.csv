@@ -20,3 +20,24 @@ falcon_foe,setup_slack_ns,0.029052
 falcon_foe,synth_cells,38732
 falcon_foe,timed_endpoints,30326
 falcon_foe,wire_length_um,247945
+falcon_foe_eco,bench_acq_cycles,28718
+falcon_foe_eco,bench_acq_end_ns,30653
+falcon_foe_eco,bench_acq_start_ns,3600
+falcon_foe_eco,bench_idle_end_ns,34438
+falcon_foe_eco,bench_idle_start_ns,32272
+falcon_foe_eco,bench_track_end_ns,38536
+falcon_foe_eco,bench_track_latency_cycles,1057
+falcon_foe_eco,bench_track_start_ns,37418
+falcon_foe_eco,cell_area_um2,6840.44
+falcon_foe_eco,core_area_um2,16264.6
+falcon_foe_eco,die_area_um2,17407.6
+falcon_foe_eco,excepted_endpoints,507
+falcon_foe_eco,exceptions,9
+falcon_foe_eco,hold_slack_ns,0.009459
+falcon_foe_eco,max_delays_ns,3.293
+falcon_foe_eco,period_ns,0.941176
+falcon_foe_eco,power_mw,36.4126
+falcon_foe_eco,setup_slack_ns,0.032245
+falcon_foe_eco,synth_cells,38823
+falcon_foe_eco,timed_endpoints,30474
+falcon_foe_eco,wire_length_um,251713

@@ -26,6 +26,19 @@ except = ["u_refine.gain_setting*", "u_refine.track_min_setting*", "u_metric.rat
           "u_metric.min_metric_setting*", "spare_*"]
 reason = "the settings copies are new registers on the refinement and metric clocks, and each spare group's flop sits on a leaf of the core clock, so that a metal-only fix can use it"
 
+# The ECO only adds cells: none of the 1.0 layout is moved, resized or removed.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
