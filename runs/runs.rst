@@ -19,15 +19,20 @@ r06    b2d24c9             sign-off           +22.9     0         +3.8    0     
 r07    26f4bef             sign-off           +18.2     0         +8.1    0         0      6,662 cells
 r08    03985f0             sign-off           +29.1     0         +7.3    0         0      6,666 cells
 r09    e785ba5             release            +29.1     0         +7.3    0         0      6,666 cells
+r10    3b3b881             release 1.1 (ECO)  +32.2     0         +9.5    0         0      6,840 cells
 =====  ==================  =================  ========  ========  ======  ========  =====  ================
 
-The r01 slack is synthesis's own estimate of the layout. The r05 to r09
+The r01 slack is synthesis's own estimate of the layout. The r05 to r10
 figures are the sign-off command's (setup_slack_ns, hold_slack_ns and
-cell_area_um2); ``runs/signoff.csv`` holds those of r08, written by the
-sign-off command's ``--record``.
+cell_area_um2). Run r10 is release 1.1,
+the ECO on the r09 layout, and its row gives the ECO configuration's
+figures; the same run rebuilt release 1.0 with r09's figures.
+``runs/signoff.csv`` holds those of r08 for 1.0 and of r10 for 1.1, written
+by the sign-off command's ``--record``.
 
 The pictures ``runs/placement.png``, ``runs/layout.png`` and
-``runs/clock_trees.png`` are those of ``make pictures`` in run r08, drawn
-from the final DEF by ``scripts/unit_pictures.py`` and
-``scripts/layout_image.py``. ``runs/ir_drop.png`` is the drop map of ``make
-reports`` in the same run, drawn by ``scripts/drop_map.py``.
+``runs/clock_trees.png`` are those of ``make eco-pictures`` in run r10, the
+1.1 layout, drawn from the final DEF by ``scripts/unit_pictures.py`` and
+``scripts/layout_image.py``. ``runs/ir_drop.png`` maps the sign-off's IR
+analysis of the 1.1 layout in run r10, drawn by ``make eco-drop-map``
+(``scripts/drop_map.py``).
