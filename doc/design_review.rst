@@ -186,3 +186,51 @@ the mutant check and the layout, in the same form.
 |         | register file lie in the middle of   |          | meets timing with no router marker. |                                  |
 |         | the west half.                       |          |                                     |                                  |
 +---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+
+------------------------
+3. Review of release 1.1
+------------------------
+
+The plan of release 1.1, the ECO on the 1.0 layout that makes the clock
+crossings tolerate 80 ps of skew between the two clock pins and adds spare
+cells, was reviewed in the same way. Its findings are listed below.
+
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| Finding | Failing case                         | Severity | Fix or reason for none              | Covered by                       |
++=========+======================================+==========+=====================================+==================================+
+| ECO-1   | Internal assertions cannot serve as  | high     | No white-box test is added. The     | mutant figures of the release    |
+|         | better tests for the surviving       |          | four survivors keep their written   | 1.1 run (runs/r10)               |
+|         | mutants: an assertion on an internal |          | reasons (V-3 to V-6), since the     |                                  |
+|         | register in the top-level testbench  |          | bench sees only the ports.          |                                  |
+|         | fails the sign-off's design check,   |          |                                     |                                  |
+|         | the netlists have no such names, and |          |                                     |                                  |
+|         | mutants are built without            |          |                                     |                                  |
+|         | assertions.                          |          |                                     |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| ECO-2   | A pending row on slack cannot stand  | high     | Had 80 ps been missed after three   | release run and crossing report  |
+|         | at a release: if the crossings fell  |          | attempts, the constraints would     | (runs/r10: 104.4 ps late, 100.4  |
+|         | short of 80 ps, the slack items of   |          | carry the skew reached and 80 ps    | ps early)                        |
+|         | the func mode would fail, a pending  |          | would stay a project target on the  |                                  |
+|         | row would fail under --release and   |          | crossing report with its own        |                                  |
+|         | would also hide every other miss of  |          | pending row. 80 ps was reached at   |                                  |
+|         | that mode and corner.                |          | the first attempt, so no row is     |                                  |
+|         |                                      |          | needed.                             |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| ECO-3   | Frozen-table exceptions that match   | high     | The clock tree stays in the         | frozen check of the release 1.1  |
+|         | no change fail, and removals break   |          | comparison, and except names only   | run (runs/r10: 0 moved, resized  |
+|         | the frozen placement: spare cells    |          | the added clock sinks (the settings | or removed)                      |
+|         | named under placement, pins or       |          | copies and the spare flops) with a  |                                  |
+|         | outline fail the listing, dropping   |          | reason. The copies are made by      |                                  |
+|         | the clock-tree comparison leaves the |          | inserting registers and rewiring,   |                                  |
+|         | tree unchecked, and an ECO that      |          | buffers that fed both clocks are    |                                  |
+|         | copies new fan-in and removes old    |          | cloned, and every start cell is     |                                  |
+|         | gates removes start cells.           |          | dont_touch during the hold repair.  |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| ECO-4   | Editing the frozen RTL, constraints  | high     | The 1.0 RTL, scripts, constraints   | make signoff from a clean        |
+|         | and configuration in place loses the |          | and configuration stay as they are. | checkout, which rebuilds and     |
+|         | 1.0 build: the flow no longer        |          | The RTL, constraint and test        | signs off both (runs/r10)        |
+|         | rebuilds the released layout, and a  |          | changes are patches in eco/patches  |                                  |
+|         | checkout without history cannot      |          | applied by make to a copy, and the  |                                  |
+|         | fetch the release commit for the     |          | ECO has its own configuration that  |                                  |
+|         | ECO's start database.                |          | includes the same locked limits.    |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+

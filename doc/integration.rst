@@ -28,6 +28,8 @@ measured it, and the runs are recorded in ``runs/``.
 
 The block has the two clocks listed below. Insertion and skew are those of
 run r09 at SS, measured from the clock pin to the register clock pins.
+Release 1.1 keeps the 1.0 trees and gives 231.6 ps and 228.0 ps of
+insertion and 26.6 ps of skew on ``core_clk`` (run r10).
 
 ==============  ========  ==================  ===========  ===============  ===========
 Pin             Edge      Functional period   Shift mode   Insertion (SS)   Skew (SS)
@@ -43,15 +45,24 @@ synchronous paths with both clocks starting at time zero. The ``axi_aclk``
 tree inside the block is balanced to the ``core_clk`` tree, so the two
 insertion delays differ by under 4 ps. The Liberty views cannot describe the
 internal crossing paths, so the chip must hold the skew between the two
-clock pins within the margins below, which are the worst crossing slacks of
-run r09 (``make crossing-report``).
+clock pins within the margins below, which are the worst crossing slacks
+measured with the clocks' own uncertainty (``make crossing-report`` and
+``make eco-crossing-report``).
 
-==========================  ============  =======================================
-Skew at the pins            Tolerated     Bound by
-==========================  ============  =======================================
-``axi_aclk`` late           20.9 ps       hold into the AXI domain at FF
-``axi_aclk`` early          19.6 ps       hold into the core domain at FF
-==========================  ============  =======================================
+The chip builds both clocks from one root and holds the skew of its clock
+trees within 80 ps, so the block must tolerate 80 ps between its two clock
+pins either way, at SS and at FF. Release 1.1 meets this, and its
+functional constraints carry the 80 ps as uncertainty between the two
+clocks (108 ps for setup and 88 ps for hold). Release 1.0 does not meet it.
+
+==========================  ===============  ===============  ===========================================
+Skew at the pins            1.0 (run r09)    1.1 (run r10)    1.1 bound by
+==========================  ===============  ===============  ===========================================
+``axi_aclk`` late           20.9 ps          104.4 ps         hold into the AXI domain at FF
+                                                              (``u_registers.event_delta[3][1]``)
+``axi_aclk`` early          19.6 ps          100.4 ps         hold into the core domain at FF
+                                                              (``u_metric.readback_eligible[0]``)
+==========================  ===============  ===============  ===========================================
 
 The uncertainty in the block's timing is 28 ps for setup and 8 ps for hold,
 and these margins come on top of it.
@@ -193,9 +204,14 @@ Idle window                         1.88 mW, of which 0.85 mW in standard
 SLVT share                          5.81% of the cells, LVT the rest
 ==================================  ==========================================
 
-The drop figures are the sign-off command's. The hand-off IR report of
-``make reports`` reads 1.86% and 1.50% with the same feed points and the
-same worst nodes, and its map is ``runs/ir_drop.png``.
+The drop figures are the sign-off command's, and ``runs/ir_drop.png`` maps
+its analysis (``make drop-map``). The hand-off IR report of ``make reports``
+reads 1.86% and 1.50% with the same feed points, power and worst nodes,
+because it takes M8 and M9 at the extraction rules' 0.336 and 0.356 ohm a
+square, where the sign-off takes 0.401 ohm a square for both. That accounts
+for about 0.95 mV of the 1.2 mV between the two VDD figures, and the two
+solvers for the rest. Release 1.1 gives the same drop (2.03% and 1.66%,
+run r10) and 36.41 mW.
 
 -------
 7. Scan
@@ -219,15 +235,38 @@ Chains              Clock   Flops  Inverted
 15                  AXI     290    no
 ==================  ======  =====  ========
 
+--------------
+8. Spare cells
+--------------
+
+Release 1.1 contains 46 spare groups with 460 spare logic cells and 46 tie
+cells, about 1% of the logic cells, on a 12 by 8 grid over the
+standard-cell area and out of the SRAM channels. Each group holds three
+``INVx2``, two ``NAND2x1``, two ``NOR2x1``, one ``AO21x1``, one ``OA21x2``
+and one ``DFFHQNx1``, all LVT (the library has no multiplexer). A cell is
+named ``spare_<column>_<row>_<kind>_<n>``, with the column counted from the
+west and the row from the south, both from 0. The group's tie cell
+``spare_<column>_<row>_tie`` drives the net ``spare_<column>_<row>_low``,
+which holds every spare input of the group low, and every output is open.
+A metal-only fix disconnects the inputs that it uses from that net. The
+clock pin of each spare flop is on the nearest leaf of the ``core_clk``
+tree, at most 29.4 um away, so a fix can use the flop without new clock
+wiring. The spare flops and the 74 settings copies of release 1.1 are not
+on the scan chains. The grid and the points that were dropped are given in
+section 11.8 of the specification.
+
 -----------------
-8. Hand-off views
+9. Hand-off views
 -----------------
 
-``make views`` builds the views below from the routed database, and ``make
-check-views`` checks them. The LEF abstract and the two Liberty views are
-also kept in ``views/``, and every sign-off run compares them with the ones
-it rebuilds. The other views are build products under
-``build/falcon_foe/``.
+``make views`` builds the views of release 1.0 below from the routed
+database, and ``make check-views`` checks them. ``make eco-views`` and
+``make eco-check-views`` do the same for release 1.1, whose views are
+under ``build/falcon_foe_eco/`` and whose LEF and Liberty files are kept in
+``views/1.1/``. The LEF abstract and the two Liberty views of each release
+are kept in ``views/``, and every sign-off run of that release compares them
+with the ones it rebuilds. The other views are build products under
+``build/falcon_foe/``. The 1.1 LEF equals the 1.0 LEF.
 
 =========================  ==================================  ==============================
 View                       File                                Corner or mode

@@ -496,6 +496,16 @@ rising edges is a ``core_clk`` rising edge. Both clocks are created from
 time zero, and all paths between them are timed as synchronous paths. No
 synchronizer sits between them.
 
+The chip builds ``core_clk`` and ``axi_aclk`` from one root, through its own
+tree and the divider, and holds the skew of a clock tree in the DSP within
+80 ps. The two clock pins are two sinks of that tree, so the paths between
+the clocks must tolerate 80 ps of skew between the pins either way, at SS
+and at FF, in the ``func`` mode. From release 1.1 the functional constraints
+carry this as uncertainty between the two clocks, 28 + 80 = 108 ps for setup
+and 8 + 80 = 88 ps for hold, both ways. Release 1.0 tolerates 20.9 ps with
+``axi_aclk`` late and 19.6 ps with it early (runs/r09), and release 1.1
+104.4 ps and 100.4 ps (runs/r10).
+
 9.2 Resets
 ----------
 
@@ -806,6 +816,42 @@ Cells are LVT, with SLVT swapped in on critical paths only. SLVT cells must
 be at most 28% of the placed standard cells, not counting fill, tap and
 decap cells.
 
+11.8 Spare cells
+----------------
+
+Release 1.1 adds spare cells, so that a later functional fix can be made in
+the metal layers alone. Each group holds the cells listed below. All are
+LVT, every input is tied low by the group's own tie cell, and every output
+is left open. The library has no multiplexer, and OA21 comes only at x2.
+
+==========  =========================  ============
+Kind        Cell                       Per group
+==========  =========================  ============
+Inverter    ``INVx2_ASAP7_75t_L``      3
+NAND2       ``NAND2x1_ASAP7_75t_L``    2
+NOR2        ``NOR2x1_ASAP7_75t_L``     2
+AO21        ``AO21x1_ASAP7_75t_L``     1
+OA21        ``OA21x2_ASAP7_75t_L``     1
+Flop        ``DFFHQNx1_ASAP7_75t_L``   1
+Tie low     ``TIELOx1_ASAP7_75t_L``    1
+==========  =========================  ============
+
+The groups stand on a grid of 12 columns by 8 rows over the core, one point
+at the centre of each tile of 13.005 um by 13.028 um, the first at
+(8.66, 8.67) um from the core origin. A point is dropped where the square of
+5 um around it meets an SRAM with its halo, a pin keep-out, the port
+channel, the channel between the banks or the capture region beside the
+bank columns. This removes 42 points in the capture region and 8 on the
+metric SRAM, so 46 groups remain, 6 of them below the banks. Every cell of a
+group lies within 5 um of its grid point. The 460 spare logic cells are
+1.02% of the 44,941 logic cells of the 1.0 layout and 0.99% of those of the
+1.1 layout, fill, tap cells and SRAMs aside (runs/r10).
+
+The clock pin of each spare flop is on the nearest leaf of the ``core_clk``
+tree, behind the units' root gates too, so that a fix can use the flop
+without new clock wiring. The leaves are at most 29.4 um from the flop, and
+no leaf takes more than four spare flops (runs/r10).
+
 ---------------------
 12. Verification plan
 ---------------------
@@ -815,38 +861,41 @@ model and runs on the RTL and on the netlists. Each run is selected by name,
 ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The runs and
 what each covers are listed below.
 
-==============  ===========================================================
-Run             Covers
-==============  ===========================================================
-``workload``    sustained acquisition and then tracking, the acquisition
-                time (figure ``acq_cycles``) and the activity for power
-``track_gaps``  tracking with gaps of 0, 1, 2 and many cycles between blocks,
-                two blocks 200 cycles apart, and the tracking latency (figure
-                ``track_latency_cycles``, the largest over blocks that meet
-                the spacing of section 7.3)
-``edges``       offsets near +6.0% and -6.0%, with the peak in the last and
-                the first coarse pass
-``fullscale``   full-scale input at the reset shift, and a smaller shift at
-                which the requantizer saturates
-``capture``     short, long, gapped and back-to-back blocks, beats without a
-                start, and events on consecutive core cycles
-``core_reset``  core reset alone in mid-traffic at both phases of
-                ``axi_aclk``, a one-cycle pulse, an access in the first cycle
-                after, a block start on the fourth (ignored) and fifth
-                (taken) core edge after the release, and a reset during a
-                locked idle with closed gates
-``axi_reset``   AXI reset alone in mid-traffic with responses pending and a
-                request waiting, a one-cycle pulse, and an access in the first
-                cycle after
-``registers``   every register and both windows, requests that meet on one
-                address or SRAM, SLVERR while the engine runs, byte strobes
-``lock_loss``   a carrier jump in tracking that loses the lock and
-                re-acquires, and a failed acquisition that retries
-``backlog``     blocks arriving during acquisition are discarded, and the
-                first tracking estimates meet the latency
-``idle``        at least 2,000 cycles locked with no symbols and then one
-                block, which is the idle power workload
-==============  ===========================================================
+==================  ===========================================================
+Run                 Covers
+==================  ===========================================================
+``workload``        sustained acquisition and then tracking, the acquisition
+                    time (figure ``acq_cycles``) and the activity for power
+``track_gaps``      tracking with gaps of 0, 1, 2 and many cycles between blocks,
+                    two blocks 200 cycles apart, and the tracking latency (figure
+                    ``track_latency_cycles``, the largest over blocks that meet
+                    the spacing of section 7.3)
+``edges``           offsets near +6.0% and -6.0%, with the peak in the last and
+                    the first coarse pass
+``fullscale``       full-scale input at the reset shift, and a smaller shift at
+                    which the requantizer saturates
+``capture``         short, long, gapped and back-to-back blocks, beats without a
+                    start, and events on consecutive core cycles
+``core_reset``      core reset alone in mid-traffic at both phases of
+                    ``axi_aclk``, a one-cycle pulse, an access in the first cycle
+                    after, a block start on the fourth (ignored) and fifth
+                    (taken) core edge after the release, and a reset during a
+                    locked idle with closed gates
+``axi_reset``       AXI reset alone in mid-traffic with responses pending and a
+                    request waiting, a one-cycle pulse, and an access in the first
+                    cycle after
+``registers``       every register and both windows, requests that meet on one
+                    address or SRAM, SLVERR while the engine runs, byte strobes
+``lock_loss``       a carrier jump in tracking that loses the lock and
+                    re-acquires, and a failed acquisition that retries
+``backlog``         blocks arriving during acquisition are discarded, and the
+                    first tracking estimates meet the latency
+``idle``            at least 2,000 cycles locked with no symbols and then one
+                    block, which is the idle power workload
+``setting_writes``  release 1.1 only: GAIN and TRACK_MIN written during
+                    tracking at -1 to 3 core cycles from BVALID to the update's
+                    strobe, against the rule of the interface specification
+==================  ===========================================================
 
 The checks outside the testbench are listed below.
 
@@ -869,7 +918,11 @@ Idle-lane operands                       no toggle of an idle lane's operand, ta
                                          and port slacks through each view against the
                                          flat layout
 Crossing report                          the skew between the two clock pins that the
-                                         crossing paths tolerate
+                                         crossing paths tolerate, at least 80 ps either
+                                         way from release 1.1
+``scripts/check_spares.py``              release 1.1: the spare groups, their places
+                                         against the grid and the keep-outs, their ties,
+                                         open outputs and flop clocks
 Sign-off                                 the testbench on RTL and netlists, coverage,
                                          mutants, equivalence, crossings, timing in both
                                          modes at SS and FF, power grid, IR drop, DRC and
@@ -942,4 +995,59 @@ db3239d    Leaf gates on seldom-written registers and operand isolation in
            refinement (sections 3.7 and 10.1). Reason: the power report of run
            r06 put tracking power at 35.95% of acquisition power, above the
            35% limit (runs/r07).
+0e40394    Release 1.1, as the patch eco/patches/01_settings_copies.patch:
+           copies of GAIN and TRACK_MIN on the refinement clock and of
+           LOCK_RATIO and MIN_METRIC on the metric clock (section 14).
+           Reason: the crossing report of run r09 put the skew that the
+           crossings tolerate at 20.9 ps, against the 80 ps of section 9.1.
 =========  ==================================================================
+
+-------------------------
+14. Release 1.1 as an ECO
+-------------------------
+
+Release 1.1 is an ECO on the routed 1.0 database. The 1.0 RTL, constraints,
+scripts and sign-off configuration stay as they are, so ``make`` still
+builds release 1.0. The changes to the RTL, the constraints, the testbench
+and the model are patches in ``eco/patches``, which ``make`` applies to a
+copy of the sources in ``build/falcon_foe_eco/src``. The patched RTL is
+synthesized only to give the register names and the netlist that the
+equivalence proof compares with. The ECO's stages then work on a copy of
+the 1.0 database, as listed below.
+
+==========  ===================================================================
+Stage       Work
+==========  ===================================================================
+edit        the 74 settings copies, their inverters and the clones of the
+            buffers that fed both clocks, and the 46 spare groups, legalized
+            into free sites with every 1.0 cell locked, then routed
+repair      hold cells on the crossing paths under the 1.1 constraints, with
+            every 1.0 cell held at its size and place
+finish      the 1.0 fill script
+==========  ===================================================================
+
+14.1 Settings copies
+--------------------
+
+GAIN and TRACK_MIN are read by refinement at each tracking update, and
+LOCK_RATIO and MIN_METRIC by the metric unit at each lock decision. In 1.0
+these paths ran from the AXI registers into the adder of the estimate, the
+magnitude compare, the ratio products and the floor compare, and the
+GAIN path had 23.4 ps of setup slack at SS (runs/r09). Each is now copied
+into a register on the reading unit's clock (``gain_setting``,
+``track_min_setting``, ``ratio_setting`` and ``min_metric_setting``), which
+loads on every clock of the unit, as ``shift_setting`` does. The arithmetic
+then starts at a core register, and the crossing ends at the copy. A GAIN or
+TRACK_MIN write reaches an update one core cycle later than in 1.0, as the
+interface specification states. The copies are not on the scan chains,
+because stitching them would rewire the routed chain ends of the frozen
+layout. Each loads from a scanned register in every clocked cycle, so its
+stuck-at faults show after two capture cycles.
+
+14.2 Hold on the crossings
+--------------------------
+
+Hold into either domain is met with delay cells on the crossing paths. The
+repair may use the hold buffers ``HB1xp67`` to ``HB4xp67``, which the rest
+of the flow does not use, and every 1.0 cell is marked dont_touch during it,
+so that no cell is resized or moved and the clock tree stays as built.

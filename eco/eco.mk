@@ -213,9 +213,9 @@ eco-checks: $(ECO_BUILD)/scan_chains.txt
 	grep -H "^FIGURE\|^RESULT" $(ECO_CHECKS_DIR)/spares.txt; \
 	exit $$status
 
-eco-checks-selftest: $(ECO_BUILD)/scan_chains.txt
-	$(MAKE) --no-print-directory checks-selftest $(eco_check_variables)
-	$(MAKE) --no-print-directory check-spares-selftest
+# The 1.0 checks are seen to fail by make checks-selftest, and the spare
+# check is the one that the ECO adds.
+eco-checks-selftest: check-spares-selftest
 
 eco-clock-report: $(ECO_BUILD)/final.odb
 	@mkdir -p $(ECO_LOGS)
