@@ -156,3 +156,4 @@ include flow/backend.mk
 include flow/checks.mk
 include flow/reports.mk
 include eco/eco.mk
+include eco/1.2/eco.mk

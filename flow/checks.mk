@@ -21,6 +21,7 @@ SCAN_ORDER        = $(BUILD)/scan_chains.txt
 ALL_LEF           = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 TT_LIB_FILES      = $(subst _SS_,_TT_,$(LIB_FILES))
 SRAM_MODELS       = $(SRAM_MACROS:%=tb/models/%.sv)
+BENCH_FILE       ?= tb/falcon_foe_tb.sv
 VT_SUFFIXES       = $(patsubst %VT,%,$(ASAP7_USE_VT))
 CELL_MODELS       = $(VT_SUFFIXES:%=$(CHECKS_DIR)/cells/cells_%.v)
 KIT_CELL_MODELS   = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
@@ -58,13 +59,13 @@ scan_shift_command = python3 scripts/scan_shift.py --simulate $(SIMULATE) --lef 
     --count $(SCAN_CHAINS) --threads $(CHECK_THREADS)
 
 power_ratios_command = python3 scripts/power_ratios.py --simulate $(SIMULATE) --openroad "$(OPENROAD_CMD)" \
-    --cells $(CELL_MODELS) --models $(SRAM_MODELS) --bench tb/falcon_foe_tb.sv \
+    --cells $(CELL_MODELS) --models $(SRAM_MODELS) --bench $(BENCH_FILE) \
     --window-module scripts/power_window.sv --report-tcl scripts/power_report.tcl \
     --lef $(ALL_LEF) --liberty $(TT_LIB_FILES) --sdc $(SDC_FILE) --rcx-rules $(RCX_RULES) \
     --layer-rc $(PLATFORM_DIR)/setRC.tcl --placed $(PLACED_DEF) --threads $(CHECK_THREADS)
 
 idle_operands_command = python3 scripts/idle_operands.py --simulate $(SIMULATE) --cells $(CELL_MODELS) \
-    --models $(SRAM_MODELS) --bench tb/falcon_foe_tb.sv --lef $(ALL_LEF) --threads $(CHECK_THREADS)
+    --models $(SRAM_MODELS) --bench $(BENCH_FILE) --lef $(ALL_LEF) --threads $(CHECK_THREADS)
 
 check-vt_share:
 	$(vt_share_command) --design $(FINAL_DEF) --out $(CHECKS_DIR)/vt_share.txt
