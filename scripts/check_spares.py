@@ -341,6 +341,27 @@ def check(report, options):
                     if (instance, output) in pin_nets:
                         frontier.append(pin_nets[(instance, output)])
 
+    # The ECO's list of used spares: a listed cell must be in use, and any
+    # other must be left tied
+    used = set()
+    if options.used:
+        with open(options.used) as file:
+            for line in file:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] not in design["components"] or not NAME.match(words[0]):
+                    raise netlist.NetlistError(f"{options.used}: {words[0]} is no spare cell of the design")
+                used.add(words[0])
+        if not used:
+            raise netlist.NetlistError(f"{options.used} names no spare cell")
+
+    loads = defaultdict(int)
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            if (instance, pin) != drivers.get(net):
+                loads[net] += 1
+
     scale = design["dbu"]
     longest = 0.0
     for point, members in sorted(groups.items()):
@@ -352,11 +373,29 @@ def check(report, options):
             report.miss(f"spare_ties net {low} is not driven by {tie_name}")
         for name, kind in sorted(members.items()):
             master = masters[design["components"][name][0]]
+            if kind != "tie":
+                data = [(pin, pin_nets.get((name, pin))) for pin, (way, use) in master.pins.items()
+                        if way == "INPUT" and use not in ("POWER", "GROUND", "CLOCK")]
+                outputs = [(pin, pin_nets.get((name, pin))) for pin in master.signal_pins("OUTPUT")]
+                in_use = any(net is not None for _, net in outputs) or any(net != low for _, net in data)
+                if name in used:
+                    for pin, net in outputs:
+                        if net is None or not loads[net]:
+                            report.miss(f"spare_used {name} {pin} is on the used list and drives nothing")
+                    if all(net == low for _, net in data):
+                        report.miss(f"spare_used {name} is on the used list and every input is tied")
+                    for pin, net in data:
+                        if net is None:
+                            report.miss(f"spare_used {name} {pin} is on no net")
+                elif in_use:
+                    report.miss(f"spare_unlisted {name} is used but not on the ECO's list")
             for pin, (way, use) in master.pins.items():
                 net = pin_nets.get((name, pin))
                 if use in ("POWER", "GROUND"):
                     continue
                 if kind == "tie":
+                    continue
+                if name in used and way in ("INPUT", "OUTPUT") and use != "CLOCK":
                     continue
                 if way == "OUTPUT" and net is not None:
                     report.miss(f"spare_outputs {name} {pin} drives {net}")
@@ -401,8 +440,12 @@ def check(report, options):
     spare_cells = sum(1 for members in groups.values() for kind in members.values() if kind != "tie")
     logic = sum(1 for name, (master, _) in design["components"].items()
                 if not name.startswith("spare") and not masters[master].kind.startswith(LEFT_OUT))
+    left = [point for point, members in groups.items() if not used.intersection(members)]
     report.figure("spare_groups", len(groups))
     report.figure("spare_cells", spare_cells)
+    report.figure("spare_cells_used", len(used))
+    report.figure("spare_cells_left", spare_cells - len(used))
+    report.figure("spare_groups_left", len(left))
     report.figure("spare_cell_share_pct", 100.0 * spare_cells / logic)
     report.figure("spare_clock_reach_um", round(longest, 2))
     if not groups:
@@ -482,6 +525,7 @@ def main():
     parser.add_argument("--design", required=True, help="DEF of the ECO's final layout")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", help="figure file")
+    parser.add_argument("--used", help="the ECO's list of used spare cells, one name a line")
     parser.add_argument("--bad", choices=("no_tie", "channel", "missing"),
                         help="write a bad copy of the design instead of checking it")
     parser.add_argument("--write", help="bad copy")
