@@ -28,7 +28,7 @@ STAMPS                     = $(BUILD)/stamps
 LAYOUT_TCL                 = flow/libraries.tcl flow/checks.tcl
 SIGNOFF                    = signoff/$(DESIGN_NAME).toml
 
-.PHONY: all synth floorplan place ci ci-function ci-place ci-eco-function ci-equivalence ci-early ci-check-floorplan equivalence early check-floorplan lanes units clean FORCE
+.PHONY: all synth floorplan place ci ci-function ci-place ci-eco-function ci-eco12-function ci-equivalence ci-early ci-check-floorplan equivalence early check-floorplan lanes units clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -100,7 +100,7 @@ check-floorplan: $(BUILD)/floorplan.def $(BUILD)/detail_place.def
 	$(check_floorplan_command) --placed $(BUILD)/detail_place.def
 
 # Every step runs, and the target fails if any of them did.
-CI_STEPS = function eco-function place equivalence early check-floorplan
+CI_STEPS = function eco-function eco12-function place equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -117,6 +117,10 @@ ci-function:
 # The 1.1 ECO's configuration on its patched sources
 ci-eco-function: eco-sources
 	signoff run $(ECO_SIGNOFF) -j $(NUM_CORES) --only lock,design,bench --out build/ci/eco_function
+
+# The 1.2 ECO's configuration, whose bench holds the rewritten runs
+ci-eco12-function: eco12-sources
+	signoff run $(ECO12_SIGNOFF) -j $(NUM_CORES) --only lock,design,bench --out build/ci/eco12_function
 
 ci-place: place
 ci-equivalence: equivalence

@@ -165,14 +165,16 @@ checks-selftest: $(CELL_MODELS)
 # Full sign-off
 # ------------------------------------------------------------------------------
 
-# Every stage is rebuilt from the sources, release 1.0 first and then the
-# 1.1 ECO on its database. The sign-off command and the own checks run for
-# both, and the target fails if any of them did.
+# Every stage is rebuilt from the sources, release 1.0 first, then the 1.1
+# ECO on its database and the 1.2 ECO on that of 1.1. The sign-off command
+# and the own checks run for all three, and the target fails if any of them
+# did.
 signoff:
 	$(MAKE) clean
-	rm -rf $(ECO_BUILD)
+	rm -rf $(ECO_BUILD) $(ECO12_BUILD)
 	$(MAKE) final gds views
 	$(MAKE) eco eco-views
+	$(MAKE) eco12 eco12-views
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) checks || status=1; \
@@ -180,4 +182,7 @@ signoff:
 	signoff run $(ECO_SIGNOFF) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) -k eco-checks eco-clock-report eco-crossing-report eco-check-floorplan eco-check-views eco-pictures \
 	    eco-drop-map || status=1; \
+	signoff run $(ECO12_SIGNOFF) $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) -k eco12-checks eco12-clock-report eco12-crossing-report eco12-check-floorplan eco12-check-views \
+	    eco12-pictures eco12-drop-map eco12-old-rtl || status=1; \
 	exit $$status
