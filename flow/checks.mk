@@ -184,5 +184,5 @@ signoff:
 	    eco-drop-map || status=1; \
 	signoff run $(ECO12_SIGNOFF) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) -k eco12-checks eco12-clock-report eco12-crossing-report eco12-check-floorplan eco12-check-views \
-	    eco12-pictures eco12-drop-map eco12-old-rtl || status=1; \
+	    eco12-pictures eco12-drop-map eco12-old-rtl eco12-weak-pass-mutants || status=1; \
 	exit $$status

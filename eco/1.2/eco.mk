@@ -260,8 +260,13 @@ eco12-check-views:
 	$(MAKE) --no-print-directory check-views $(eco12_check_variables) VIEWS_DIR=$(ECO12_VIEWS_DIR) \
 	    VIEW_CHECKS=$(ECO12_BUILD)/view_checks
 
+# The pictures of the whole layout, and one of the rewired spares and the
+# routes of the changed nets
 eco12-pictures:
 	$(MAKE) --no-print-directory pictures $(eco12_check_variables)
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO12_BUILD)/final.def --lef $(ALL_LEF) \
+	    --nets $(ECO12_BUILD)/changed_nets.txt --spares $(ECO12_BUILD)/used_spares.txt \
+	    --out $(ECO12_BUILD)/pictures/eco_routes.png
 
 eco12-drop-map:
 	$(MAKE) --no-print-directory drop-map $(eco12_check_variables)

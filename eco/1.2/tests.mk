@@ -35,3 +35,35 @@ eco12-old-rtl:
 	    echo "old rtl: $$run fails on the 1.1 RTL, first error: $$(grep -m1 '^ERROR' $$log)"; \
 	done
 	@echo "old rtl: both 1.2 runs fail on the 1.1 RTL, as they must"
+
+# ------------------------------------------------------------------------------
+# Mutants of the weak-pass logic
+# ------------------------------------------------------------------------------
+
+# The sign-off's mutant draw need not fall in the new logic, so three mutants
+# of it are run here, each of which the 1.2 runs must catch: no clear at the
+# locked acquisition, no clear at a good pass, and a lock that is never lost.
+ECO12_MUTANTS_DIR  = $(ECO12_BUILD)/weak_pass_mutants
+ECO12_MUTANTS      = eco/1.2/weak_pass_mutants.txt
+
+.PHONY: eco12-weak-pass-mutants
+eco12-weak-pass-mutants: $(ECO12_SRC)/patched
+	rm -rf $(ECO12_MUTANTS_DIR)
+	@status=0; \
+	while IFS='@' read -r name before after; do \
+	    case "$$name" in ''|'#'*) continue;; esac; \
+	    copy=$(ECO12_MUTANTS_DIR)/$$name; \
+	    mkdir -p $$copy/scripts $$copy/tests/cases; \
+	    cp -r $(addprefix $(ECO12_SRC)/,rtl tb) $$copy/; \
+	    cp scripts/run_bench.sh $$copy/scripts/; \
+	    cp -r $(ECO12_CASES) $$copy/tests/cases/; \
+	    BEFORE="$$before" AFTER="$$after" python3 -c 'import os, sys; path = sys.argv[1]; text = open(path).read(); \
+	        count = text.count(os.environ["BEFORE"]); open(path, "w").write(text.replace(os.environ["BEFORE"], os.environ["AFTER"])); \
+	        sys.exit(count != 1)' $$copy/rtl/foe_refine.sv || { echo "mutant $$name: the line is not in the RTL once"; status=1; continue; }; \
+	    BUILD=$(abspath $(ECO12_MUTANTS_DIR))/$$name/bench JOBS=$(ECO12_OLD_JOBS) $$copy/scripts/run_bench.sh \
+	        $(ECO12_OLD_RUNS) > $$copy/runs.txt 2>&1; \
+	    if grep -q "build failed" $$copy/runs.txt; then echo "mutant $$name: the testbench was not built"; status=1; \
+	    elif grep -q "FAIL" $$copy/runs.txt; then echo "mutant $$name: caught by $$(grep FAIL $$copy/runs.txt | awk '{print $$1}' | tr '\n' ' ')"; \
+	    else echo "mutant $$name: SURVIVED"; status=1; fi; \
+	done < $(ECO12_MUTANTS); \
+	exit $$status
