@@ -41,3 +41,24 @@ falcon_foe_eco,setup_slack_ns,0.032245
 falcon_foe_eco,synth_cells,38823
 falcon_foe_eco,timed_endpoints,30474
 falcon_foe_eco,wire_length_um,251713
+falcon_foe_eco_1_2,bench_acq_cycles,28718
+falcon_foe_eco_1_2,bench_acq_end_ns,30653
+falcon_foe_eco_1_2,bench_acq_start_ns,3600
+falcon_foe_eco_1_2,bench_idle_end_ns,34438
+falcon_foe_eco_1_2,bench_idle_start_ns,32272
+falcon_foe_eco_1_2,bench_track_end_ns,38536
+falcon_foe_eco_1_2,bench_track_latency_cycles,1057
+falcon_foe_eco_1_2,bench_track_start_ns,37418
+falcon_foe_eco_1_2,cell_area_um2,6840.44
+falcon_foe_eco_1_2,core_area_um2,16264.6
+falcon_foe_eco_1_2,die_area_um2,17407.6
+falcon_foe_eco_1_2,excepted_endpoints,507
+falcon_foe_eco_1_2,exceptions,9
+falcon_foe_eco_1_2,hold_slack_ns,0.009459
+falcon_foe_eco_1_2,max_delays_ns,3.293
+falcon_foe_eco_1_2,period_ns,0.941176
+falcon_foe_eco_1_2,power_mw,36.4128
+falcon_foe_eco_1_2,setup_slack_ns,0.032245
+falcon_foe_eco_1_2,synth_cells,38716
+falcon_foe_eco_1_2,timed_endpoints,30476
+falcon_foe_eco_1_2,wire_length_um,251942
