@@ -234,3 +234,49 @@ cells, was reviewed in the same way. Its findings are listed below.
 |         | fetch the release commit for the     |          | ECO has its own configuration that  |                                  |
 |         | ECO's start database.                |          | includes the same locked limits.    |                                  |
 +---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+
+------------------------
+4. Review of release 1.2
+------------------------
+
+The plan of release 1.2, which ends the lock only at the second weak
+tracking pass in a row and is made in the metal layers alone on the spare
+cells of 1.1, was read against the released 1.1 design and the sign-off's
+rules. Its findings are listed below.
+
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| Finding | Failing case                         | Severity | Fix or reason for none              | Covered by                       |
++=========+======================================+==========+=====================================+==================================+
+| ECO-5   | 1.2 patches placed in the 1.1 patch  | high     | The 1.2 change has its own folder,  | make signoff from a clean        |
+|         | folder change the 1.1 build: the 1.1 |          | make include and build folder       | checkout, which rebuilds and     |
+|         | make applies every patch there, so   |          | (eco/1.2,                           | signs off 1.0, 1.1 and 1.2       |
+|         | its sign-off would compare the 1.1   |          | build/falcon_foe_eco_1_2), which    | (runs/r11)                       |
+|         | layout with the 1.2 RTL.             |          | apply the 1.1 patches and then its  |                                  |
+|         |                                      |          | own. eco/patches and eco/eco.mk are |                                  |
+|         |                                      |          | unchanged.                          |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| ECO-6   | lock_loss and setting_writes end a   | high     | The 1.2 test patch rewrites both    | the 1.2 bench and gate runs of   |
+|         | lock with one weak pass, and every   |          | runs, and the 1.2 cases stand in    | the release run, and make        |
+|         | release reads one case folder, so    |          | tests/cases/1.2, which only the 1.2 | eco12-old-rtl, in which both     |
+|         | rewriting the cases would break 1.0  |          | design file names.                  | runs fail on the 1.1 RTL         |
+|         | and 1.1.                             |          |                                     | (runs/r11)                       |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| ECO-7   | A thirteenth bench run fails the     | high     | The weak-pass sequence is driven    | design and bench checks of the   |
+|         | design check, which allows twelve.   |          | inside the rewritten lock_loss run. | 1.2 configuration (runs/r11)     |
+|         |                                      |          | The bench keeps twelve runs, 10.4 s |                                  |
+|         |                                      |          | together.                           |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| ECO-8   | The nearest spare flop may run       | high     | The edit takes only spare flops     | equivalence check and the        |
+|         | behind another unit's root gate,     |          | whose clock is a leaf of the        | rewritten lock_loss run of the   |
+|         | where it misses loads or clears, or  |          | refinement root gate's tree         | 1.2 sign-off (runs/r11)          |
+|         | on an ungated leaf, whose next-state |          | (spare_4_0_flop_1 on                |                                  |
+|         | function differs from a refinement   |          | clknet_leaf_14__07308_), and names  |                                  |
+|         | register's.                          |          | the flop, leaf and RTL register in  |                                  |
+|         |                                      |          | the run record. No clock pin moved. |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| ECO-9   | Renaming the used spare flop counts  | medium   | The used spares keep their names,   | frozen check and cell goals of   |
+|         | one cell removed and one added       |          | the run record maps each to its     | the 1.2 release run (runs/r11)   |
+|         | against goals of 0, and base_layers  |          | function, the edit removes no       |                                  |
+|         | sees a cell gone and a new one.      |          | filler, and the memory is cleared   |                                  |
+|         |                                      |          | only at tracking entry.             |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+

@@ -294,3 +294,32 @@ The kit's SRAM views are typical only and have no layout. Sign-off derates
 their timing by 10%, so every path into or out of an SRAM, the SRAMs' power
 and their share of the drop are estimates. DRC and LVS see the SRAMs as
 black boxes, taken as their LEF pins.
+
+---------------
+10. Release 1.2
+---------------
+
+Release 1.2 changes one rule at the estimate port. In tracking, a single
+training block whose magnitude falls below TRACK_MIN no longer ends the
+lock. Carrier recovery then sees one block without an ``est_valid`` strobe,
+while ``est_lock`` stays 1 and ``est_offset`` holds the last estimate. It
+must therefore take the lock from ``est_lock`` and not from the strobes. A
+second such block in a row ends the lock, with ``est_lock`` falling and no
+strobe. Releases 1.0 and 1.1 end the lock at the first such block. The rule
+is given in sections 4 and 8 of the interface specification.
+
+Release 1.2 is made in the metal layers of the 1.1 layout, with nine of the
+spare cells of section 8, and 451 spare cells remain. The outline, pins,
+clock trees and the layers from V5 up are those of 1.1, and the used spare
+flop stays off the scan chains. The new logic reads only core registers, so
+it adds no crossing path, and the 1.1 constraints apply unchanged. The
+crossings still tolerate the chip's 80 ps between the two clock pins, 103.8
+ps with ``axi_aclk`` late and 99.4 ps with it early (``make
+eco12-crossing-report``, run r11). These figures are about 1 ps below those
+of 1.1 because the 1.2 database is read from its DEF, and the 1.1 layout
+read back from its own DEF gives the same clock insertion as 1.2 (section
+4.1 of ``runs/r11_release_1_2.rst``).
+
+``make eco12-views`` and ``make eco12-check-views`` build and check the
+views of release 1.2 under ``build/falcon_foe_eco_1_2/``, and its LEF and
+Liberty files are kept in ``views/1.2/``.

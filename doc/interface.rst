@@ -121,11 +121,19 @@ specification.
 
 ``est_offset`` changes only in the cycle of an ``est_valid`` strobe, when it
 takes the new estimate, and at a core reset, when it goes to 0. A strobe
-comes with each locked acquisition and with each tracking update.
-``est_lock`` rises in the cycle of the strobe of a locked acquisition. It
-falls with no strobe at a lost lock, when ENABLE is cleared (also by an AXI
-reset) and at a core reset. ``est_offset`` keeps its value when the lock is
-lost or ENABLE is cleared.
+comes with each locked acquisition and with each tracking pass whose
+magnitude M is at least TRACK_MIN. A pass with M below TRACK_MIN is weak and
+gives no strobe. ``est_lock`` rises in the cycle of the strobe of a locked
+acquisition. It falls with no strobe at a lost lock, when ENABLE is cleared
+(also by an AXI reset) and at a core reset. ``est_offset`` keeps its value
+when the lock is lost or ENABLE is cleared.
+
+A lost lock is the second weak pass in a row. A weak pass that follows a
+pass with M at least TRACK_MIN, or is the first since the lock was gained,
+keeps ``est_lock`` at 1 and ``est_offset`` at the last estimate, so one
+training block passes without a strobe while the lock holds. Releases 1.0
+and 1.1 lose the lock at the first weak pass. The rule is given in section
+5.3 of the specification.
 
 The acquisition time and the tracking latency are specified in section 7 of
 the specification.
@@ -222,19 +230,25 @@ is taken during a core reset, CORE_RESET reads 1 only when a core reset
 starts just after a read of STATUS has been taken.
 
 PEAK, PEAK_METRIC and SIDELOBE_METRIC change at the end of each acquisition,
-locked or failed, and TRACK_MAGNITUDE at the end of each tracking pass.
+locked or failed, and TRACK_MAGNITUDE at the end of each tracking pass, weak
+or not. A weak pass that keeps the lock changes no output and raises no
+event, so TRACK_MAGNITUDE is the only register that shows it. STATUS.LOCKED
+and STATUS.TRACKING stay 1 through it.
+
 ENABLE takes effect as section 10 describes. GAIN and TRACK_MIN are read at
-each tracking update and may be written at any time. A write to either
-takes effect on every tracking estimate whose ``est_valid`` strobe is
-asserted at least two ``core_clk`` cycles after the write's
-``s_axi_bvalid`` is asserted. An estimate whose strobe comes earlier, in the
+each tracking update and may be written at any time. The update of a pass
+falls in the cycle of its ``est_valid`` strobe, of the fall of ``est_lock``
+at a lost lock, or, for a weak pass that keeps the lock, in the cycle in
+which its strobe would have come. A write to either register takes effect
+on every update that falls at least two ``core_clk`` cycles after the
+write's ``s_axi_bvalid`` is asserted. An update that falls earlier, in the
 same cycle as BVALID or one cycle after it, still uses the old value. For
 TRACK_MIN the value is used by the magnitude check of the update, which
-clears ``est_lock`` and raises LOCK_LOST when the magnitude is below it.
-Release 1.0 took the new value one cycle sooner, from a strobe one cycle
-after BVALID. SEQUENCE and the other configuration registers should be
-written only while ENABLE is 0, because the point within a pass at which a
-change takes effect is not specified.
+decides whether the pass is weak (section 4). Release 1.2 keeps this timing
+of release 1.1. Release 1.0 took the new value one cycle sooner, from a
+strobe one cycle after BVALID. SEQUENCE and the other configuration
+registers should be written only while ENABLE is 0, because the point
+within a pass at which a change takes effect is not specified.
 
 ---------------
 7. SRAM windows
@@ -266,7 +280,8 @@ Bit  Event              Raised
 ===  =================  =====================================================
 0    ESTIMATE           with each ``est_valid`` strobe
 1    LOCK_GAINED        with the strobe of a locked acquisition
-2    LOCK_LOST          at a tracking pass with M below TRACK_MIN
+2    LOCK_LOST          at the second tracking pass in a row with M below
+                        TRACK_MIN
 3    ACQ_FAILED         at an acquisition that does not lock
 4    CAPTURE_ERROR      at a block start while a block is short of 128 beats
 ===  =================  =====================================================
@@ -278,6 +293,9 @@ while any IRQ_STATUS bit is set whose IRQ_ENABLE bit is 1. It is registered
 and follows a change of either register at the next ``axi_aclk`` edge.
 Writing 1 to an IRQ_STATUS bit clears it, and writing 0 leaves it. Clearing
 ENABLE raises no event.
+
+A weak pass that keeps the lock raises no event (section 4). Releases 1.0
+and 1.1 raise LOCK_LOST at the first weak pass.
 
 ---------
 9. Resets
@@ -365,8 +383,18 @@ Block start while a block is short          the short block is discarded, CAPTUR
                                             new block starts at beat 0
 Block start while the engine reads one      the new block is written to the other bank, and a complete block
 bank                                        waiting there is dropped without an event
-Block completing during a tracking pass     it waits and is processed after the current update, and a newer
-                                            complete block replaces it without an event
+Block completing during a tracking pass     it waits and is processed after the current update, also when
+                                            the pass is weak and keeps the lock, and a newer complete block
+                                            replaces it without an event
+TRACK_MIN write near a tracking update      the update uses the new value when it falls at least two core
+                                            cycles after BVALID, and the old value otherwise (section 6),
+                                            whether or not the pass is weak. A raised value that reaches a
+                                            pass with M below it makes the pass weak, which keeps the lock
+                                            unless the pass before it was weak too. A pass that still
+                                            takes the old value and meets it gives its strobe
+ENABLE cleared, or a reset, after a weak    ``est_lock`` falls as for any cleared ENABLE or reset. Tracking
+pass that kept the lock                     is entered again only by a locked acquisition, so the first weak
+                                            pass after it keeps the lock
 Block completing during acquisition         discarded at the decision that ends the acquisition
 Block whose last beat falls on the cycle    used or discarded, the order is free
 of a decision (the ``est_valid`` strobe

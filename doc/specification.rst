@@ -217,9 +217,10 @@ signed 24-bit value, where G is CONTROL.GAIN (0 to 3). Because the pass
 frequency F is kept with each pass, a correction measured against an older
 estimate is applied only once.
 
-When M < TRACK_MIN, the lock is lost. The segment sums collapse when the
-residual offset turns the phase by about a whole turn within a segment, and
-M then falls. A residual that turns by more than half a turn in a segment is
+When M < TRACK_MIN, the pass is weak and gives no new estimate, and section
+5.3 gives what follows it. The segment sums collapse when the residual
+offset turns the phase by about a whole turn within a segment, and M then
+falls. A residual that turns by more than half a turn in a segment is
 read with the wrong sign, so the update can move the estimate away from the
 carrier before M falls below TRACK_MIN. TRACK_MAGNITUDE shows M of the last
 pass, which helps in setting TRACK_MIN.
@@ -286,13 +287,43 @@ gives no strobe, and acquisition starts again on the next block.
 
 For each fresh block, tracking waits until the previous update has finished,
 runs one lane-0 pass at the current estimate, and updates the estimate
-(section 3.7). An update gives an ``est_valid`` strobe with the new
-``est_offset`` and raises ESTIMATE. A block that completes while a pass runs
-waits in the other bank and is processed next. Only the newest such block is
-kept.
+(section 3.7). A pass with M >= TRACK_MIN gives an ``est_valid`` strobe with
+the new ``est_offset`` and raises ESTIMATE. A block that completes while a
+pass runs waits in the other bank and is processed next. Only the newest
+such block is kept.
 
-When M < TRACK_MIN, ``est_lock`` falls, no estimate is issued, LOCK_LOST is
-raised and the engine returns to acquisition.
+A pass with M < TRACK_MIN is weak. From release 1.2 a single weak pass does
+not end the lock, because one weak block (a fade, a polarization transient
+or a corrupted block) would otherwise cost a whole acquisition of 28,718
+cycles, about 27 us at ten lanes, without lock. A real loss of the carrier
+keeps M low, so it shows again at the next pass. The outcome of a weak pass
+depends on the pass before it, as the following table shows.
+
+===================================  ===========================================================
+Weak pass                            Outcome
+===================================  ===========================================================
+First since tracking was entered,    No estimate, no strobe and no event. ``est_offset`` and
+or after a pass with M >= TRACK_MIN  ``est_lock`` keep their values. The engine stays in
+                                     tracking and takes the next fresh block as after an update.
+After a weak pass                    ``est_lock`` falls, no estimate is issued, LOCK_LOST is
+                                     raised and the engine returns to acquisition.
+===================================  ===========================================================
+
+Releases 1.0 and 1.1 end the lock at the first weak pass, with the outcome
+of the second row. TRACK_MAGNITUDE shows M after every pass, weak or not. A
+weak pass that keeps the lock ends in the cycle in which an update would
+have ended, so the spacing of section 7.3 holds for the block after it. A
+GAIN or TRACK_MIN write takes effect at the same point of a pass as in
+release 1.1, as the interface specification states.
+
+The mark of a weak pass is one register in the refinement unit
+(``weak_pass``). It is written and read at the update, so a pass never sees
+its own mark, and a pass with M >= TRACK_MIN clears it. A locked
+acquisition clears it as it enters tracking. This is the only way into
+tracking, so ENABLE, the AXI reset and the core reset need no clear of their
+own, and the register has no reset. Its value after power-up is unknown and
+is never read before that first clear. Clearing it from ENABLE directly
+would make it a new endpoint of a crossing from the AXI clock.
 
 5.4 Decisions
 -------------
@@ -301,6 +332,11 @@ Entering tracking, a failed acquisition and a lost lock are decisions. At a
 decision, all fresh blocks that completed before it are discarded. Only
 blocks whose last beat arrives after the decision are used. A block left
 over from acquisition therefore cannot delay the first tracking estimate.
+
+A lost lock is the second weak pass in a row. A weak pass that keeps the
+lock is not a decision, so a block that completed during it is kept and
+processed next. In releases 1.0 and 1.1 every weak pass is a lost lock and
+therefore a decision.
 
 5.5 Enable
 ----------
@@ -633,6 +669,15 @@ synchronizer have an asynchronous clear and stay out of the chains, and no
 chain ends on the first stage of a synchronizer. ``scan_out`` is tied low in
 the RTL until the chains are stitched.
 
+Flops that an ECO adds or puts to use stay off the chains, because a stitch
+would rewire the routed chain ends of the frozen layout. In release 1.1
+these are the 74 settings copies (section 14.1) and the 46 spare flops. In
+release 1.2 the weak-pass register ``u_refine.weak_pass`` is the spare flop
+``spare_4_0_flop_1``, a ``DFFHQNx1`` without scan input. Scan can neither
+load nor observe it, and unlike a settings copy it holds its value between
+updates, so its stuck-at faults are not covered by the scan test. The
+testbench run ``lock_loss`` covers its function (section 12).
+
 -------------
 11. Floorplan
 -------------
@@ -852,6 +897,23 @@ tree, behind the units' root gates too, so that a fix can use the flop
 without new clock wiring. The leaves are at most 29.4 um from the flop, and
 no leaf takes more than four spare flops (runs/r10).
 
+Release 1.2 uses nine spare cells of the groups ``spare_4_0`` and
+``spare_4_1`` for the weak-pass register and its logic (section 15.1). The
+cells left for a later fix are listed below. The used cells keep their names
+and places, and every input that they do not use stays on the tie net.
+
+==================  ===================================================  =====
+Groups              Cells left                                           Cells
+==================  ===================================================  =====
+44 untouched        all ten of each                                      440
+``spare_4_0``       three inverters, two NAND2, one NOR2                 6
+``spare_4_1``       two NAND2, the AO21, the OA21 and the flop           5
+Total                                                                    451
+==================  ===================================================  =====
+
+45 spare flops remain. The spare check (section 12) takes the ECO's list of
+used cells and counts the cells and untouched groups left.
+
 ---------------------
 12. Verification plan
 ---------------------
@@ -886,16 +948,36 @@ Run                 Covers
                     cycle after
 ``registers``       every register and both windows, requests that meet on one
                     address or SRAM, SLVERR while the engine runs, byte strobes
-``lock_loss``       a carrier jump in tracking that loses the lock and
-                    re-acquires, and a failed acquisition that retries
+``lock_loss``       a failed acquisition that retries, and a carrier jump in
+                    tracking that loses the lock and re-acquires. From
+                    release 1.2 one tracking run sends a faded block (weak,
+                    lock kept), a good block, a faded block, a good block and
+                    two jumped blocks, the second of which ends the lock. A
+                    faded block after the new lock keeps it, which shows that
+                    the locked acquisition cleared the mark.
 ``backlog``         blocks arriving during acquisition are discarded, and the
                     first tracking estimates meet the latency
 ``idle``            at least 2,000 cycles locked with no symbols and then one
                     block, which is the idle power workload
-``setting_writes``  release 1.1 only: GAIN and TRACK_MIN written during
-                    tracking at -1 to 3 core cycles from BVALID to the update's
-                    strobe, against the rule of the interface specification
+``setting_writes``  from release 1.1: GAIN and TRACK_MIN written during
+                    tracking at -1 to 3 core cycles from BVALID to the update,
+                    against the rule of the interface specification. In
+                    release 1.2 TRACK_MIN is raised over two passes. The first
+                    is seen by its missing strobe with ``est_lock`` held, the
+                    second by the fall of ``est_lock`` at the offset of the
+                    rule.
 ==================  ===========================================================
+
+The cases live in ``tests/cases``. Release 1.2 reads its own folder,
+``tests/cases/1.2``, which ``make eco12-cases`` writes with the patched
+generator. There only ``lock_loss`` and ``setting_writes`` differ from 1.1,
+and only the 1.2 design file names the folder, so releases 1.0 and 1.1 still
+read their own cases. The weak-pass sequence is part of ``lock_loss``
+because the sign-off allows no more than the twelve runs. ``make
+eco12-old-rtl`` runs both rewritten runs on the 1.1 RTL with the 1.2
+testbench, model and cases, and passes only when both end with ``BENCH
+FAIL`` after loading their 1.2 case. This shows that they tell the two
+rules apart.
 
 The checks outside the testbench are listed below.
 
@@ -920,14 +1002,28 @@ Idle-lane operands                       no toggle of an idle lane's operand, ta
 Crossing report                          the skew between the two clock pins that the
                                          crossing paths tolerate, at least 80 ps either
                                          way from release 1.1
-``scripts/check_spares.py``              release 1.1: the spare groups, their places
+``scripts/check_spares.py``              from release 1.1: the spare groups, their places
                                          against the grid and the keep-outs, their ties,
-                                         open outputs and flop clocks
+                                         open outputs and flop clocks. In release 1.2 it
+                                         takes the ECO's list of used cells (``--used``).
+                                         A listed cell must drive a load and have an
+                                         input off the tie net, any other cell must stay
+                                         tied with open outputs, and the cells and groups
+                                         left are counted.
+``scripts/mask_diff.py``                 release 1.2: the nets and layers that differ from
+                                         the 1.1 layout. It fails on a change in a held
+                                         layer (V5 to M9), in the cells, pins or supply
+                                         wires, or on a removed net.
 Sign-off                                 the testbench on RTL and netlists, coverage,
                                          mutants, equivalence, crossings, timing in both
                                          modes at SS and FF, power grid, IR drop, DRC and
                                          LVS
 =======================================  ==================================================
+
+Both checks of release 1.2 are seen to fail on a bad input by ``make
+eco12-checks-selftest``: the spare check on a list without one used cell,
+and the mask check on the 1.0 layout taken as the later one against 1.1
+with M6 held.
 
 ----------------------------------
 13. Lane count and first synthesis
@@ -1000,6 +1096,9 @@ db3239d    Leaf gates on seldom-written registers and operand isolation in
            LOCK_RATIO and MIN_METRIC on the metric clock (section 14).
            Reason: the crossing report of run r09 put the skew that the
            crossings tolerate at 20.9 ps, against the 80 ps of section 9.1.
+9f424c8    Release 1.2, as the patch eco/1.2/patches/01_weak_pass.patch: the
+           weak-pass register in refinement (sections 5.3 and 15). Reason: a
+           single weak tracking block cost a whole acquisition without lock.
 =========  ==================================================================
 
 -------------------------
@@ -1051,3 +1150,120 @@ Hold into either domain is met with delay cells on the crossing paths. The
 repair may use the hold buffers ``HB1xp67`` to ``HB4xp67``, which the rest
 of the flow does not use, and every 1.0 cell is marked dont_touch during it,
 so that no cell is resized or moved and the clock tree stays as built.
+
+-----------------------------------
+15. Release 1.2 as a metal-only ECO
+-----------------------------------
+
+Release 1.2 changes the end of tracking (section 5.3) and is made in the
+metal layers of the routed 1.1 database, with spare cells that 1.1 placed.
+No cell is added, removed, moved or resized, and the layers from V5 up keep
+the masks of 1.1. The sources, patches, scripts and sign-off configurations
+of 1.0 and 1.1 stay as they are, so ``make`` still builds release 1.0 and
+``make eco`` release 1.1. Release 1.2 has its own folder ``eco/1.2``, make
+include ``eco/1.2/eco.mk`` and build folder ``build/falcon_foe_eco_1_2``.
+``make eco12-sources`` applies the 1.1 patches and then those of
+``eco/1.2/patches`` to a fresh copy of the sources in
+``build/falcon_foe_eco_1_2/src``. ``01_weak_pass.patch`` adds the register
+to ``foe_refine``, and ``02_weak_pass_tests.patch`` gives the model the same
+rule, rewrites two testbench runs and points the testbench at
+``tests/cases/1.2``. The patched RTL is synthesized only for the register
+names and the netlist that the equivalence proof compares with. The stages
+listed below then work on the 1.1 ``final.odb``.
+
+==========  ===================================================================
+Stage       Work
+==========  ===================================================================
+edit        ``eco/1.2/edit.tcl`` finds the four 1.1 nets that the new logic
+            reads and checks each against the registers it must come from,
+            chooses the spare cells, rewires them and moves the two readers
+            of the magnitude compare to the new lock decision. It removes the
+            wiring of the 15 changed nets and lists them and the used spares.
+route       ``eco/1.2/route.tcl`` turns the wires of every other net into
+            fixed special wiring and routes only the changed nets, on M2 to
+            M5. It fails on a router violation or a changed net left without
+            a route.
+splice      ``scripts/splice_routes.py`` copies the route of each changed net
+            into the edited DEF, after checking that both files connect it to
+            the same pins. Every other line stays as 1.1 wrote it.
+finish      ``eco/1.2/finish.tcl`` checks placement and antennas, writes the
+            database and netlist, extracts parasitics and reports timing at
+            SS and FF, with the worst paths through the rewired cells.
+==========  ===================================================================
+
+A detailed route of the whole database may move wires of neighbouring nets
+on any layer, which a metal-only change must not do. The route session
+therefore sees every other net as fixed shapes, and its database is used
+for nothing but the new routes, because it holds those nets as special
+wiring. The edit removes no fill, and the scan chains are those of 1.1.
+
+15.1 Weak-pass logic
+--------------------
+
+The new logic reads four nets of the 1.1 netlist: the magnitude compare
+(``magnitude_ok``), the inverted decode of the UPDATE step, and the inverted
+outputs of the sequencer's lock clear and acquisition load registers. The
+decode is taken inverted because its true net runs on M6, and a branch of
+it would change the M6 and V5 masks. The spare cells used are listed below,
+with the logic that each gives.
+
+======================  ========  ==================================================
+Cell                    Kind      Output
+======================  ========  ==================================================
+``spare_4_1_nor2_1``    NOR2      inverted ``lock_kept``, from ``magnitude_ok`` and
+                                  the flop's inverted output
+``spare_4_1_inv_1``     inverter  ``lock_kept`` = ``magnitude_ok`` or not
+                                  ``weak_pass``, to the next state of ``track_ok``
+                                  and ``est_lock``
+``spare_4_1_inv_2``     inverter  ``magnitude_low``
+``spare_4_1_inv_3``     inverter  ``lock_clear``
+``spare_4_1_nor2_2``    NOR2      ``update_now`` = UPDATE and not ``lock_clear``
+``spare_4_0_nor2_1``    NOR2      hold term, ``weak_pass`` and not ``update_now``
+``spare_4_0_ao21_1``    AO21      hold term, or ``update_now`` and
+                                  ``magnitude_low``
+``spare_4_0_oa21_1``    OA21      the AO21's output and not ``acq_load``, with A2
+                                  left tied low
+``spare_4_0_flop_1``    DFFHQNx1  ``weak_pass``, register ``u_refine.weak_pass``
+======================  ========  ==================================================
+
+The flop is chosen by its clock. It must sit on a leaf behind the
+refinement root gate ``u_refine_gate.u_cell``, the clock of the RTL
+register. A flop behind another unit's gate would miss its loads, and one on
+an ungated leaf would differ from the RTL register in its next-state
+function, so the equivalence proof would fail. The edit takes the spare flop on such a leaf that is nearest
+the decision logic, ``spare_4_0_flop_1`` on ``clknet_leaf_14__07308_``. Its
+clock pin stays where 1.1 connected it, so no clock wire changes. The
+decision gates come from the group nearest the magnitude compare and the
+next-state gates from the flop's own group. The used cells keep their spare
+names, and the equivalence proof pairs the flop with
+``u_refine.weak_pass``. A renamed cell would count as one cell removed and
+one added against goals of zero. The new logic reads only core registers,
+so it adds no crossing path.
+
+15.2 Frozen layout and masks
+----------------------------
+
+``signoff/falcon_foe_eco_1_2.toml`` signs off release 1.2 with the same
+locked limits. Its ``[frozen]`` table starts from the 1.1 ``final.def``,
+keeps the base layers, pins, pin order, outline and clock tree, holds the
+layers V5 to M9, and sets goals of zero for cells added, removed, moved and
+resized. The changes against 1.1 are listed below.
+
+==========================  ===================================================
+Item                        Change
+==========================  ===================================================
+Cells                       9 spare cells rewired, none added, removed,
+                            moved or resized
+Nets                        15 changed: 9 new, and 6 rewired (the four tapped
+                            nets and the tie nets ``spare_4_0_low`` and
+                            ``spare_4_1_low``)
+Routes                      M2 to M5 only
+Masks that change           M1 to M5 and V1 to V4 (9 masks)
+Masks kept                  every base layer, and V5 to M9
+==========================  ===================================================
+
+The M1 shapes that differ are all lower enclosures of V1 vias onto cell
+pins, so no M1 wire changes. ``scripts/mask_diff.py`` (``make eco12-masks``)
+lists the nets and layers that differ from the 1.1 layout and fails on a
+held layer. ``make signoff`` rebuilds and signs off 1.0, 1.1 and 1.2 from a
+clean checkout, each in its own build folder.
