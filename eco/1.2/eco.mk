@@ -135,7 +135,7 @@ $(ECO12_BUILD)/scan_chains.txt: $(ECO_BUILD)/scan_chains.txt
 	cp $< $@
 
 .PHONY: eco12 eco12-gds
-eco12: $(ECO12_BUILD)/final.odb $(ECO12_BUILD)/final.def $(ECO12_BUILD)/final.v $(ECO12_BUILD)/scan_chains.txt
+eco12: $(ECO12_NETLIST) $(ECO12_BUILD)/final.odb $(ECO12_BUILD)/final.def $(ECO12_BUILD)/final.v $(ECO12_BUILD)/scan_chains.txt
 eco12-gds: $(ECO12_BUILD)/final.gds
 
 # ------------------------------------------------------------------------------
