@@ -1235,8 +1235,9 @@ the decision logic, ``spare_4_0_flop_1`` on ``clknet_leaf_14__07308_``. Its
 clock pin stays where 1.1 connected it, so no clock wire changes. The
 decision gates come from the group nearest the magnitude compare and the
 next-state gates from the flop's own group. The used cells keep their spare
-names, and the equivalence proof pairs the flop with
-``u_refine.weak_pass``. A renamed cell would count as one cell removed and
+names, since the equivalence proof pairs registers by their function, and
+it proves the layout against the synthesized netlist that holds
+``u_refine.weak_pass`` (run r11). A renamed cell would count as one cell removed and
 one added against goals of zero. The new logic reads only core registers,
 so it adds no crossing path.
 

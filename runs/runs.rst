@@ -20,19 +20,24 @@ r07    26f4bef             sign-off           +18.2     0         +8.1    0     
 r08    03985f0             sign-off           +29.1     0         +7.3    0         0      6,666 cells
 r09    e785ba5             release            +29.1     0         +7.3    0         0      6,666 cells
 r10    3b3b881             release 1.1 (ECO)  +32.2     0         +9.5    0         0      6,840 cells
+r11    f21483b             release 1.2 (ECO)  +32.2     0         +9.5    0         0      6,840 cells
 =====  ==================  =================  ========  ========  ======  ========  =====  ================
 
-The r01 slack is synthesis's own estimate of the layout. The r05 to r10
+The r01 slack is synthesis's own estimate of the layout. The r05 to r11
 figures are the sign-off command's (setup_slack_ns, hold_slack_ns and
-cell_area_um2). Run r10 is release 1.1,
-the ECO on the r09 layout, and its row gives the ECO configuration's
-figures; the same run rebuilt release 1.0 with r09's figures.
-``runs/signoff.csv`` holds those of r08 for 1.0 and of r10 for 1.1, written
-by the sign-off command's ``--record``.
+cell_area_um2). Run r10 is release 1.1, the ECO on the r09 layout, and its
+row gives the ECO configuration's figures; the same run rebuilt release 1.0
+with r09's figures. Run r11 is release 1.2, the metal-only ECO on the r10
+layout, and its row gives the 1.2 configuration's figures; the same run
+rebuilt 1.0 and 1.1 with the figures of r09 and r10. ``runs/signoff.csv``
+holds those of r08 for 1.0, of r10 for 1.1 and of r11's layout for 1.2,
+written by the sign-off command's ``--record``.
 
 The pictures ``runs/placement.png``, ``runs/layout.png`` and
-``runs/clock_trees.png`` are those of ``make eco-pictures`` in run r10, the
-1.1 layout, drawn from the final DEF by ``scripts/unit_pictures.py`` and
-``scripts/layout_image.py``. ``runs/ir_drop.png`` maps the sign-off's IR
-analysis of the 1.1 layout in run r10, drawn by ``make eco-drop-map``
-(``scripts/drop_map.py``).
+``runs/clock_trees.png`` are those of ``make eco12-pictures`` in run r11,
+the 1.2 layout, drawn from the final DEF by ``scripts/unit_pictures.py``
+and ``scripts/layout_image.py``. ``runs/eco_routes_1_2.png`` shows the
+routes of the 15 nets that 1.2 changed and its used spare cells, drawn by
+``scripts/eco_picture.py`` in the same target. ``runs/ir_drop.png`` maps
+the sign-off's IR analysis of the 1.2 layout in run r11, drawn by ``make
+eco12-drop-map`` (``scripts/drop_map.py``).
