@@ -128,6 +128,10 @@ untouched. ``make eco12-checks-selftest`` failed on a list without
 crossing report gives 103.8 ps late and 99.4 ps early against the target
 of 80 ps.
 
+CI (``.ci/run``) on a clean clone of f21483b with an empty HOME printed "7
+passed, 0 failed" in 5.5 minutes, with the 1.2 configuration's lock, design
+and bench checks as its new step.
+
 4. Figures before and after
 ===========================
 
