@@ -183,6 +183,15 @@ tool itself. The 1.1 layout read back from its own ``final.def`` gives
 The sign-off command reads both layouts from their DEF and gives both the
 same slack to the femtosecond.
 
+The layout tool's extraction of the two databases of the 1.1 layout was
+compared net by net (``clock_report.spef`` of each). Every one of the
+51,145 nets has the same capacitance, but the database read from the DEF
+gives 35% more resistance in all (17.5 against 13.0 Mohm summed over the
+nets) from 37% more resistors, for example 8.26 against 5.87 kohm on
+``net85``. The cause inside the tool was not found. The 1.2 views and
+reports come from the database read from the DEF, which is also what the
+GDS and the sign-off read, so they are the more pessimistic of the two.
+
 5. Not checked
 ==============
 
