@@ -21,10 +21,11 @@ define report_units
 	    $(SYNTH_DIR)/synth.log
 endef
 
-# run_layout STAGE: one flow script, its log beside the results
+# run_layout STAGE: one flow script, its log beside the results. The script
+# is flow/STAGE.tcl unless STAGE_SCRIPT_STAGE names another.
 define run_layout
 	@mkdir -p $(LOG_DIR)
-	$(LAYOUT) -exit flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
+	$(LAYOUT) -exit $(or $(STAGE_SCRIPT_$(1)),flow/$(1).tcl) > $(LOG_DIR)/$(1).log 2>&1 || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
 	@tools/log_excerpt.sh $(LOG_DIR)/$(1).log
 endef
 
