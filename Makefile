@@ -4,6 +4,10 @@
 # ==============================================================================
 
 include flow/config.mk
+# The 1,250 MHz grade's own make replaces some of those settings.
+ifdef GRADE
+include grade/config.mk
+endif
 include tools/tools.mk
 
 SHELL        = /bin/bash
@@ -28,7 +32,8 @@ STAMPS                     = $(BUILD)/stamps
 LAYOUT_TCL                 = flow/libraries.tcl flow/checks.tcl
 SIGNOFF                    = signoff/$(DESIGN_NAME).toml
 
-.PHONY: all synth floorplan place ci ci-function ci-place ci-eco-function ci-eco12-function ci-equivalence ci-early ci-check-floorplan equivalence early check-floorplan lanes units clean FORCE
+.PHONY: all synth floorplan place ci ci-function ci-place ci-eco-function ci-eco12-function ci-equivalence ci-early ci-check-floorplan \
+        ci-grade-function ci-grade-place ci-grade-equivalence ci-grade-early equivalence early check-floorplan lanes units clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -93,6 +98,16 @@ equivalence: $(BUILD)/detail_place.v
 early: $(BUILD)/detail_place.def
 	signoff run $(SIGNOFF) -j $(NUM_CORES) --early $<
 
+# Worst setup slack, total and failing endpoints by unit at one stage, slow corner
+UNIT_STAGE ?= detail_place
+.PHONY: unit-slacks
+unit-slacks: $(BUILD)/$(UNIT_STAGE).odb
+	@mkdir -p $(BUILD)/reports $(LOG_DIR)
+	UNIT_STAGE=$(UNIT_STAGE) UNIT_REPORT=$(BUILD)/reports/units_$(UNIT_STAGE).txt CORNERS=SS \
+	    $(LAYOUT) -exit scripts/unit_slacks.tcl > $(LOG_DIR)/units_$(UNIT_STAGE).log 2>&1 || \
+	    { tail -20 $(LOG_DIR)/units_$(UNIT_STAGE).log; exit 1; }
+	@cat $(BUILD)/reports/units_$(UNIT_STAGE).txt
+
 check_floorplan_command = python3 scripts/check_floorplan.py --config flow/config.mk \
     --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --floorplan $(BUILD)/floorplan.def --chains $(BUILD)/scan_chains.txt
 
@@ -100,7 +115,8 @@ check-floorplan: $(BUILD)/floorplan.def $(BUILD)/detail_place.def
 	$(check_floorplan_command) --placed $(BUILD)/detail_place.def
 
 # Every step runs, and the target fails if any of them did.
-CI_STEPS = function eco-function eco12-function place equivalence early check-floorplan
+CI_STEPS = function eco-function eco12-function place equivalence early check-floorplan \
+           grade-function grade-place grade-equivalence grade-early
 
 ci:
 	@passed=0; failed=0; \
@@ -121,6 +137,16 @@ ci-eco-function: eco-sources
 # The 1.2 ECO's configuration, whose bench holds the rewritten runs
 ci-eco12-function: eco12-sources
 	signoff run $(ECO12_SIGNOFF) -j $(NUM_CORES) --only lock,design,bench --out build/ci/eco12_function
+
+# The 1,250 MHz grade: its bench, coverage and mutants on the grade's RTL,
+# then its flow through placement, the proof of that netlist and the early
+# sign-off of what it placed
+ci-grade-function: grade-sources
+	signoff run $(GRADE_SIGNOFF) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/ci/grade_function
+
+ci-grade-place: grade-place
+ci-grade-equivalence: grade-equivalence
+ci-grade-early: grade-early
 
 ci-place: place
 ci-equivalence: equivalence
@@ -159,5 +185,8 @@ FORCE:
 include flow/backend.mk
 include flow/checks.mk
 include flow/reports.mk
+ifndef GRADE
 include eco/eco.mk
 include eco/1.2/eco.mk
+include grade/grade.mk
+endif

@@ -76,7 +76,7 @@ VIEW_LIBS      = $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib $(VIEWS_DIR)/$(DESIGN_NAME)_
 VIEW_LEF       = $(VIEWS_DIR)/$(DESIGN_NAME).lef
 PYTHON_EXE    ?= python3
 
-.PHONY: cts route eco final gds views views-commit clock-report crossing-report check-views check-views-selftest \
+.PHONY: cts global-route route eco final gds views views-commit clock-report crossing-report check-views check-views-selftest \
         check-view-lef check-view-liberty check-view-slacks
 
 inputs_clock_tree   = $(BUILD)/detail_place.odb flow/clock_tree.tcl $(BACKEND_HOOKS) $(BACKEND_SDC) $(BACKEND_TCL)
@@ -134,6 +134,7 @@ $(VIEW_LIBS): $(STAMPS)/views.hash
 $(VIEW_LEF): $(VIEWS_DIR)/$(DESIGN_NAME)_$(VIEWS_MAIN_CORNER).lib
 
 cts: $(BUILD)/clock_tree.odb
+global-route: $(BUILD)/global_route.odb
 route: $(BUILD)/detail_route.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v

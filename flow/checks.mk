@@ -29,6 +29,10 @@ KIT_CELL_MODELS   = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT
 # Options of the whole sign-off run, such as -j 8 --record
 SIGNOFF_OPTIONS  ?=
 
+# core clock period of the gate-level runs, where it is not the bench's own
+BENCH_PERIOD_NS  ?=
+PERIOD_OPTION     = $(if $(BENCH_PERIOD_NS),--period-ns $(BENCH_PERIOD_NS))
+
 OWN_CHECKS        = vt_share gated_flops power_ratios idle_operands xprop scan_shift
 
 .PHONY: signoff checks checks-selftest power-split $(OWN_CHECKS:%=check-%)
@@ -52,7 +56,7 @@ vt_share_command = python3 scripts/vt_share.py --lef $(ALL_LEF)
 gated_flops_command = python3 scripts/gated_flops.py --lef $(ALL_LEF)
 
 xprop_command = python3 scripts/xprop.py --simulate $(SIMULATE) --cells $(CELL_MODELS) \
-    --models $(SRAM_MODELS) --bench scripts/xprop_tb.sv --threads $(CHECK_THREADS)
+    --models $(SRAM_MODELS) --bench scripts/xprop_tb.sv --threads $(CHECK_THREADS) $(PERIOD_OPTION)
 
 scan_shift_command = python3 scripts/scan_shift.py --simulate $(SIMULATE) --lef $(ALL_LEF) \
     --cells $(CELL_MODELS) --models $(SRAM_MODELS) --bench scripts/scan_shift_tb.sv \
@@ -62,10 +66,10 @@ power_ratios_command = python3 scripts/power_ratios.py --simulate $(SIMULATE) --
     --cells $(CELL_MODELS) --models $(SRAM_MODELS) --bench $(BENCH_FILE) \
     --window-module scripts/power_window.sv --report-tcl scripts/power_report.tcl \
     --lef $(ALL_LEF) --liberty $(TT_LIB_FILES) --sdc $(SDC_FILE) --rcx-rules $(RCX_RULES) \
-    --layer-rc $(PLATFORM_DIR)/setRC.tcl --placed $(PLACED_DEF) --threads $(CHECK_THREADS)
+    --layer-rc $(PLATFORM_DIR)/setRC.tcl --placed $(PLACED_DEF) --threads $(CHECK_THREADS) $(PERIOD_OPTION)
 
 idle_operands_command = python3 scripts/idle_operands.py --simulate $(SIMULATE) --cells $(CELL_MODELS) \
-    --models $(SRAM_MODELS) --bench $(BENCH_FILE) --lef $(ALL_LEF) --threads $(CHECK_THREADS)
+    --models $(SRAM_MODELS) --bench $(BENCH_FILE) --lef $(ALL_LEF) --threads $(CHECK_THREADS) $(PERIOD_OPTION)
 
 check-vt_share:
 	$(vt_share_command) --design $(FINAL_DEF) --out $(CHECKS_DIR)/vt_share.txt
@@ -166,15 +170,16 @@ checks-selftest: $(CELL_MODELS)
 # ------------------------------------------------------------------------------
 
 # Every stage is rebuilt from the sources, release 1.0 first, then the 1.1
-# ECO on its database and the 1.2 ECO on that of 1.1. The sign-off command
-# and the own checks run for all three, and the target fails if any of them
-# did.
+# ECO on its database, the 1.2 ECO on that of 1.1 and the 1,250 MHz grade
+# from its own RTL. The sign-off command and the own checks run for all four,
+# and the target fails if any of them did.
 signoff:
 	$(MAKE) clean
-	rm -rf $(ECO_BUILD) $(ECO12_BUILD)
+	rm -rf $(ECO_BUILD) $(ECO12_BUILD) $(GRADE_BUILD)
 	$(MAKE) final gds views
 	$(MAKE) eco eco-views
 	$(MAKE) eco12 eco12-views
+	$(MAKE) grade-final grade-views
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) checks || status=1; \
@@ -185,4 +190,7 @@ signoff:
 	signoff run $(ECO12_SIGNOFF) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) -k eco12-checks eco12-clock-report eco12-crossing-report eco12-check-floorplan eco12-check-views \
 	    eco12-pictures eco12-drop-map eco12-old-rtl eco12-weak-pass-mutants || status=1; \
+	signoff run $(GRADE_SIGNOFF) $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) -k grade-checks grade-check-spares grade-clock-report grade-crossing-report grade-check-floorplan \
+	    grade-check-views grade-pictures grade-drop-map || status=1; \
 	exit $$status

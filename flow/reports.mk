@@ -73,7 +73,7 @@ reports-workload: reports-inputs $(CELL_MODELS)
 	rm -f $(REPORTS_WORK)/workload.vcd
 	$(SIMULATE) --log $(REPORTS_WORK)/workload.log --threads 1 --top falcon_foe_tb --top power_window --gates \
 	    --random-start $(WORKLOAD_SEED) -- $(CELL_MODELS) $(SRAM_MODELS) $(REPORTS_WORK)/final.v \
-	    $(BENCH_FILE) scripts/power_window.sv +test=$(WORKLOAD_TEST) \
+	    $(BENCH_FILE) scripts/power_window.sv +test=$(WORKLOAD_TEST) $(if $(BENCH_PERIOD_NS),+period_ns=$(BENCH_PERIOD_NS)) \
 	    +window_dump=$(REPORTS_WORK)/workload.vcd +window_from_ns=0 +window_to_ns=$(WORKLOAD_END_NS) || \
 	    { tail -20 $(REPORTS_WORK)/workload.log; exit 1; }
 	@grep -qx "BENCH PASS" $(REPORTS_WORK)/workload.log || { tail -20 $(REPORTS_WORK)/workload.log; exit 1; }

@@ -113,10 +113,12 @@ def bench_run(options, run, monitor):
     log = os.path.join(options.work, f"{run}.log")
     sources = options.cells + options.models + [options.netlist, options.bench, monitor]
     status, text = simulation.simulate(options.simulate, log, ("falcon_foe_tb", MONITOR), sources,
-                                       [f"+test={run}", f"+lane_dump={dump}"], threads=1,
+                                       [f"+test={run}", f"+lane_dump={dump}"]
+                                       + simulation.period_plusargs(options.period_ns), threads=1,
                                        random_start=options.seed)
     if status != 0 or not simulation.bench_verdict(text):
         raise IdleError(f"run {run} did not pass on the netlist, see {log}")
+    simulation.check_period(text, options.period_ns, log)
     period = re.search(r"core clock period ([0-9.]+) ns", text)
     lanes = re.search(r"^lanes (\d+)$", text, re.MULTILINE)
     if not period or not lanes:
@@ -351,6 +353,7 @@ def main():
     parser.add_argument("--bench", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--period-ns", type=float, help="core clock period of the runs, if not the bench's own")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)

@@ -39,10 +39,12 @@ def bench_run(options, name, run, plusargs=(), tops=("falcon_foe_tb",)):
     if len(tops) > 1:
         sources.append(options.window_module)
     log = os.path.join(options.work, f"{name}.log")
-    status, text = simulation.simulate(options.simulate, log, tops, sources, [f"+test={run}"] + list(plusargs),
+    plusargs = [f"+test={run}"] + list(plusargs) + simulation.period_plusargs(options.period_ns)
+    status, text = simulation.simulate(options.simulate, log, tops, sources, plusargs,
                                        threads=1, random_start=options.seed)
     if status != 0 or not simulation.bench_verdict(text):
         raise PowerError(f"run {run} did not pass on the netlist, see {log}")
+    simulation.check_period(text, options.period_ns, log)
     return text
 
 
@@ -210,6 +212,7 @@ def main():
     parser.add_argument("--layer-rc", required=True)
     parser.add_argument("--window", action="append", default=[], help="NAME=RUN:START:END in place of a window")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--period-ns", type=float, help="core clock period of the runs, if not the bench's own")
     parser.add_argument("--coverage", type=float, default=95.0, help="lowest share of annotated pins")
     parser.add_argument("--idle-limit", type=float, default=15.0)
     parser.add_argument("--tracking-limit", type=float, default=35.0)

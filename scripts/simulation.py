@@ -3,6 +3,7 @@
 # Simulator calls through the project's wrapper
 # ==============================================================================
 
+import re
 import shlex
 import subprocess
 
@@ -39,3 +40,16 @@ def bench_verdict(text):
     lines = [line.strip() for line in text.splitlines() if line.strip()]
     passed = "BENCH PASS" in lines and "BENCH FAIL" not in lines
     return passed and not any(line.startswith(("ERROR", "%Error", "Error")) for line in lines)
+
+
+# A run at another core clock period than the bench's own
+def period_plusargs(period_ns):
+    return [] if period_ns is None else [f"+period_ns={period_ns}"]
+
+
+def check_period(text, period_ns, log):
+    if period_ns is None:
+        return
+    found = re.search(r"core clock period ([0-9.]+) ns", text)
+    if not found or abs(float(found.group(1)) - period_ns) > 1e-6:
+        raise SimulationError(f"the run did not take the core clock period of {period_ns} ns, see {log}")

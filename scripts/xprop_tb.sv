@@ -48,7 +48,13 @@ module xprop_tb;
   // Clocks
   // ===========================================================================
 
-  real period_ns = 0.941176;
+  function automatic real clock_period();
+    real period = 0.941176;
+    void'($value$plusargs("period_ns=%f", period));
+    return period;
+  endfunction
+
+  real period_ns = clock_period();
 
   // axi_aclk toggles at every rising core edge, so its edges are core edges.
   initial begin
@@ -200,6 +206,7 @@ module xprop_tb;
     axi_write(12'h004, 32'h0000_0000);
     repeat (100) @(posedge core_clk);
 
+    $display("XPROP core clock period %f ns", period_ns);
     $display("XPROP samples %0d unknown %0d", samples, unknown_samples);
     $display("XPROP DONE");
     $finish;

@@ -1,0 +1,79 @@
+# ==============================================================================
+# grade.mk
+# The 1,250 MHz grade (release 2.0): sources, and its targets in a make of its own
+# ==============================================================================
+
+# The grade is a new implementation from RTL. Its sources are those of 1.2
+# (the 1.0 sources with the 1.1 and 1.2 patches) with the grade's own patches
+# applied after them. Its flow runs the 1.0 stages in a make of its own,
+# GRADE=1250, in which grade/config.mk sets the grade's build folder,
+# constraints and flow settings; the 1.x builds never see them.
+#
+#   make grade-place           make grade-final          make grade-signoff
+#
+# runs the 1.0 target of that name (place, final, ...) for the grade.
+
+GRADE_BUILD        = build/$(DESIGN_NAME)_1250
+GRADE_SRC          = $(GRADE_BUILD)/src
+GRADE_STAMPS       = $(GRADE_BUILD)/stamps
+GRADE_PATCHES      = $(ECO12_PATCHES) $(sort $(wildcard grade/patches/*.patch))
+GRADE_SIGNOFF      = signoff/$(DESIGN_NAME)_1250.toml
+
+grade_inputs_sources = $(ECO_COPIED_FILES) $(GRADE_PATCHES)
+
+$(GRADE_STAMPS)/%.hash: $$(grade_inputs_$$*) FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(grade_inputs_$*)"; cat $(grade_inputs_$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: grade $* inputs changed"; fi
+
+# The 1.1 and 1.2 patches, then the grade's, on a fresh copy of the checkout's
+# sources. The copy's design file names the copy's RTL, testbench and model,
+# the 1.2 cases and the grade's constraints and clocks.
+$(GRADE_SRC)/patched: $(GRADE_STAMPS)/sources.hash
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r $(ECO_COPIED) $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE_SRC) < $$patch || exit 1; done
+	sed -i -E 's#"(rtl|tb|model|constraints)/#"$(GRADE_SRC)/\1/#' $(GRADE_SRC)/design.json
+	find $(GRADE_SRC) -name '*.orig' -o -name '*.rej' | { ! grep .; }
+	echo $(notdir $(GRADE_PATCHES)) > $@
+
+.PHONY: grade-sources
+grade-sources: $(GRADE_SRC)/patched
+
+# Every other grade-TARGET is TARGET in the grade's own make. The grade's
+# floorplan takes its pins from the 1.0 floorplan.
+grade-%: $(GRADE_SRC)/patched $(BUILD)/floorplan.def FORCE
+	$(MAKE) --no-print-directory GRADE=1250 $*
+
+# ------------------------------------------------------------------------------
+# Targets of the grade's own
+# ------------------------------------------------------------------------------
+
+GRADE_CHECKS_DIR   = $(GRADE_BUILD)/checks
+GRADE_VIEWS_COPY   = views/2.0
+
+# Spare cells: every group in place, inputs tied, none used yet
+.PHONY: grade-check-spares grade-check-spares-selftest grade-views-commit
+grade-check-spares:
+	@mkdir -p $(GRADE_CHECKS_DIR)
+	$(spares_command) --design $(GRADE_BUILD)/final.def --out $(GRADE_CHECKS_DIR)/spares.txt
+
+# Bad input: the final layout with a spare group's tie cell taken out
+grade-check-spares-selftest:
+	@rm -rf $(GRADE_CHECKS_DIR)/spares_selftest
+	@mkdir -p $(GRADE_CHECKS_DIR)/spares_selftest
+	$(spares_command) --design $(GRADE_BUILD)/final.def --bad no_tie --write $(GRADE_CHECKS_DIR)/spares_selftest/no_tie.def
+	@if $(spares_command) --design $(GRADE_CHECKS_DIR)/spares_selftest/no_tie.def \
+	    --out $(GRADE_CHECKS_DIR)/spares_selftest/no_tie.txt > $(GRADE_CHECKS_DIR)/spares_selftest/no_tie.log 2>&1; then \
+	    echo "selftest: spares passed a group without its tie cell"; exit 1; fi
+	@grep -m1 "^MISS spare_ties group .* has no tie cell" $(GRADE_CHECKS_DIR)/spares_selftest/no_tie.txt || \
+	    { echo "selftest: spares failed for another reason"; tail -5 $(GRADE_CHECKS_DIR)/spares_selftest/no_tie.txt; exit 1; }
+	@echo "selftest: the spare check failed on a group without its tie cell"
+
+# committed copies of the grade's abstract and timing models
+grade-views-commit:
+	$(MAKE) --no-print-directory GRADE=1250 views
+	@mkdir -p $(GRADE_VIEWS_COPY)
+	cp $(GRADE_BUILD)/views/$(DESIGN_NAME).lef $(GRADE_BUILD)/views/$(DESIGN_NAME)_SS.lib \
+	    $(GRADE_BUILD)/views/$(DESIGN_NAME)_FF.lib $(GRADE_VIEWS_COPY)/
