@@ -44,6 +44,11 @@ override SRAM_ACCESS_MW     = 2.95
 # 1.1 and 1.2 kept
 override STAGE_SCRIPT_floorplan = grade/floorplan.tcl
 export GRADE_PIN_SOURCE     = build/$(DESIGN_NAME)/floorplan.def
+# The floorplan check holds the grade to the frozen 1.0 outline in place of the
+# 1.0 utilization target, which the larger netlist of the grade exceeds.
+override check_floorplan_command = python3 scripts/check_floorplan.py --config flow/config.mk \
+                              --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --floorplan $(BUILD)/floorplan.def \
+                              --chains $(BUILD)/scan_chains.txt --frozen-outline $(GRADE_PIN_SOURCE)
 override inputs_floorplan   = $(SYNTH_NETLIST) grade/floorplan.tcl flow/floorplan.tcl $(GRADE_PIN_SOURCE) \
                               $(SDC_FILES) $(LAYOUT_TCL)
 

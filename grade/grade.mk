@@ -9,9 +9,10 @@
 # GRADE=1250, in which grade/config.mk sets the grade's build folder,
 # constraints and flow settings; the 1.x builds never see them.
 #
-#   make grade-place           make grade-final          make grade-signoff
+#   make grade-place           make grade-final          make grade-checks
 #
-# runs the 1.0 target of that name (place, final, ...) for the grade.
+# runs the 1.0 target of that name (place, final, checks, ...) for the grade.
+# The whole sign-off of every release is make signoff.
 
 GRADE_BUILD        = build/$(DESIGN_NAME)_1250
 GRADE_SRC          = $(GRADE_BUILD)/src
@@ -70,6 +71,21 @@ grade-check-spares-selftest:
 	@grep -m1 "^MISS spare_ties group .* has no tie cell" $(GRADE_CHECKS_DIR)/spares_selftest/no_tie.txt || \
 	    { echo "selftest: spares failed for another reason"; tail -5 $(GRADE_CHECKS_DIR)/spares_selftest/no_tie.txt; exit 1; }
 	@echo "selftest: the spare check failed on a group without its tie cell"
+
+# Bad input: the 1.0 floorplan with its die 1.08 um wider, as the frozen outline
+.PHONY: grade-check-floorplan-selftest
+grade-check-floorplan-selftest:
+	@mkdir -p $(GRADE_CHECKS_DIR)/floorplan_selftest
+	awk '/^DIEAREA / { $$7 += 1080 } 1' $(BUILD)/floorplan.def > $(GRADE_CHECKS_DIR)/floorplan_selftest/wide_die.def
+	$(call differs,$(GRADE_CHECKS_DIR)/floorplan_selftest/wide_die.def,$(BUILD)/floorplan.def)
+	@if python3 scripts/check_floorplan.py --config flow/config.mk --lef $(ALL_LEF) \
+	    --floorplan $(GRADE_BUILD)/floorplan.def --chains $(GRADE_BUILD)/scan_chains.txt \
+	    --placed $(GRADE_BUILD)/detail_place.def --frozen-outline $(GRADE_CHECKS_DIR)/floorplan_selftest/wide_die.def \
+	    > $(GRADE_CHECKS_DIR)/floorplan_selftest/check.log 2>&1; then \
+	    echo "selftest: the floorplan check passed a wider frozen die"; exit 1; fi
+	@grep "^FAIL floorplan: core .* or die differs from the frozen core" $(GRADE_CHECKS_DIR)/floorplan_selftest/check.log || \
+	    { echo "selftest: the floorplan check failed for another reason"; tail -5 $(GRADE_CHECKS_DIR)/floorplan_selftest/check.log; exit 1; }
+	@echo "selftest: the floorplan check failed on a frozen die that differs"
 
 # committed copies of the grade's abstract and timing models
 grade-views-commit:

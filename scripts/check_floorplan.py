@@ -281,7 +281,7 @@ def area_of(design, lefs, kinds):
     return total
 
 
-def check_outline(design, lefs, stage):
+def check_outline(design, lefs, stage, frozen=None):
     x_min, y_min, x_max, y_max = core_box(design)
     width, height = x_max - x_min, y_max - y_min
     aspect = width / height
@@ -289,7 +289,19 @@ def check_outline(design, lefs, stage):
         fault(f"{stage}: core {width:.2f} x {height:.2f} um has an aspect of {aspect:.3f}, not 3:2")
     else:
         passed(f"{stage}: core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
-    if stage == "floorplan":
+    # A drop-in keeps the outline of the release it replaces, whatever its
+    # netlist fills, so the core must equal that outline exactly.
+    if stage == "floorplan" and frozen is not None:
+        used = area_of(design, lefs, {"core", "block"})
+        utilization = 100 * used / (width * height)
+        frozen_box = core_box(frozen)
+        if any(abs(a - b) > 0.0005 for a, b in zip(frozen_box, (x_min, y_min, x_max, y_max))) \
+                or frozen["die"] != design["die"]:
+            fault(f"floorplan: core {x_min:.3f} {y_min:.3f} {x_max:.3f} {y_max:.3f} or die differs from the frozen "
+                  f"core {' '.join(f'{value:.3f}' for value in frozen_box)}")
+        else:
+            passed(f"floorplan: core and die as frozen, utilization {utilization:.2f}% of cells and SRAMs")
+    elif stage == "floorplan":
         used = area_of(design, lefs, {"core", "block"})
         utilization = 100 * used / (width * height)
         if abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE:
@@ -586,6 +598,8 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--chains")
+    parser.add_argument("--frozen-outline", help="DEF whose core and die the floorplan must keep, in place of "
+                        "the utilization target")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config)
@@ -593,7 +607,8 @@ def main():
     check_settings(settings)
 
     floorplan = read_def(arguments.floorplan)
-    check_outline(floorplan, lefs, "floorplan")
+    frozen = read_def(arguments.frozen_outline) if arguments.frozen_outline else None
+    check_outline(floorplan, lefs, "floorplan", frozen)
     check_macros(floorplan, lefs, settings, "floorplan")
     check_pins(floorplan, "floorplan")
 
