@@ -87,6 +87,28 @@ grade-check-floorplan-selftest:
 	    { echo "selftest: the floorplan check failed for another reason"; tail -5 $(GRADE_CHECKS_DIR)/floorplan_selftest/check.log; exit 1; }
 	@echo "selftest: the floorplan check failed on a frozen die that differs"
 
+# The grade's abstract must have the pins of 1.2, the M9 supply pins included.
+GRADE_LEF_REFERENCE = views/1.2/$(DESIGN_NAME).lef
+lef_pins_command    = python3 scripts/compare_lef_pins.py --reference $(GRADE_LEF_REFERENCE)
+
+.PHONY: grade-lef-pins grade-lef-pins-selftest
+grade-lef-pins:
+	$(lef_pins_command) --lef $(GRADE_BUILD)/views/$(DESIGN_NAME).lef --out $(GRADE_CHECKS_DIR)/lef_pins.txt
+
+# Bad input: the grade's LEF with one M9 supply shape 2.7 um further east
+grade-lef-pins-selftest:
+	@mkdir -p $(GRADE_CHECKS_DIR)/lef_selftest
+	awk '/^  PIN VDD$$/ { pin = 1 } pin && /LAYER M9/ { layer = 1 } \
+	    pin && layer && $$1 == "RECT" && !done { $$2 += 2.7; $$4 += 2.7; done = 1 } /^  END VDD$$/ { pin = 0 } 1' \
+	    $(GRADE_BUILD)/views/$(DESIGN_NAME).lef > $(GRADE_CHECKS_DIR)/lef_selftest/moved_strap.lef
+	$(call differs,$(GRADE_CHECKS_DIR)/lef_selftest/moved_strap.lef,$(GRADE_BUILD)/views/$(DESIGN_NAME).lef)
+	@if $(lef_pins_command) --lef $(GRADE_CHECKS_DIR)/lef_selftest/moved_strap.lef \
+	    --out $(GRADE_CHECKS_DIR)/lef_selftest/lef_pins.txt > $(GRADE_CHECKS_DIR)/lef_selftest/lef_pins.log 2>&1; then \
+	    echo "selftest: the pin comparison passed a moved supply strap"; exit 1; fi
+	@grep "^MISS lef_pins VDD has" $(GRADE_CHECKS_DIR)/lef_selftest/lef_pins.txt || \
+	    { echo "selftest: the pin comparison failed for another reason"; tail -5 $(GRADE_CHECKS_DIR)/lef_selftest/lef_pins.txt; exit 1; }
+	@echo "selftest: the pin comparison failed on a moved supply strap"
+
 # committed copies of the grade's abstract and timing models
 grade-views-commit:
 	$(MAKE) --no-print-directory GRADE=1250 views
