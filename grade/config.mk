@@ -77,7 +77,9 @@ export SPARE_TIE_CELL       = TIELOx1_ASAP7_75t_L
 export SPARE_CLOCK          = core_clk
 export SPARE_TREE_BUFFERS   = $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_BALANCE_BUFFER)
 export SPARE_ROOT_GATES     = $(CTS_ROOT_GATES)
-GRADE_SPARE_SETTINGS        = SPARE_COLUMNS SPARE_ROWS SPARE_REACH SPARE_GROUPS SPARE_CELLS SPARE_TIE_CELL \
+# SLVT data cells with this much setup slack (ps) go back to LVT after the tree.
+export VT_RECOVERY_SLACK    = 100
+GRADE_SPARE_SETTINGS        = VT_RECOVERY_SLACK SPARE_COLUMNS SPARE_ROWS SPARE_REACH SPARE_GROUPS SPARE_CELLS SPARE_TIE_CELL \
                               SPARE_CLOCK SPARE_TREE_BUFFERS SPARE_ROOT_GATES
 override inputs_clock_tree   = $(BUILD)/detail_place.odb grade/clock_tree.tcl flow/clock_tree.tcl eco/spares.tcl \
                                $(BACKEND_HOOKS) $(BACKEND_SDC) $(BACKEND_TCL)

@@ -28,19 +28,19 @@ falcon_foe_1250,bench_idle_start_ns,27407
 falcon_foe_1250,bench_track_end_ns,32727
 falcon_foe_1250,bench_track_latency_cycles,1057
 falcon_foe_1250,bench_track_start_ns,31777
-falcon_foe_1250,cell_area_um2,6988.79
+falcon_foe_1250,cell_area_um2,6987.54
 falcon_foe_1250,core_area_um2,16264.6
 falcon_foe_1250,die_area_um2,17407.6
 falcon_foe_1250,excepted_endpoints,507
 falcon_foe_1250,exceptions,9
-falcon_foe_1250,hold_slack_ns,0.007298
+falcon_foe_1250,hold_slack_ns,0.007663
 falcon_foe_1250,max_delays_ns,2.8
 falcon_foe_1250,period_ns,0.8
-falcon_foe_1250,power_mw,43.189
-falcon_foe_1250,setup_slack_ns,0.020044
+falcon_foe_1250,power_mw,43.1597
+falcon_foe_1250,setup_slack_ns,0.020048
 falcon_foe_1250,synth_cells,39159
 falcon_foe_1250,timed_endpoints,30626
-falcon_foe_1250,wire_length_um,243633
+falcon_foe_1250,wire_length_um,243544
 falcon_foe_eco,bench_acq_cycles,28718
 falcon_foe_eco,bench_acq_end_ns,30653
 falcon_foe_eco,bench_acq_start_ns,3600
