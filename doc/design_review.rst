@@ -280,3 +280,97 @@ rules. Its findings are listed below.
 |         | sees a cell gone and a new one.      |          | filler, and the memory is cleared   |                                  |
 |         |                                      |          | only at tracking entry.             |                                  |
 +---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+
+------------------------
+5. Review of release 2.0
+------------------------
+
+The plan of release 2.0, a 1,250 MHz speed grade with the function of 1.2
+in the die and pins of 1.2, built afresh from the RTL beside the released
+builds, was read against the requirements, the released 1.2 design, its
+locked testbench and the sign-off's rules. Its findings are listed below.
+
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| Finding | Failing case                         | Severity | Fix or reason for none              | Covered by                       |
++=========+======================================+==========+=====================================+==================================+
+| GR-1    | A GAIN or TRACK_MIN write takes      | high     | No register stands between the      | the locked setting_writes run on |
+|         | effect at an update at least two     |          | settings copies and est_offset,     | the grade's RTL and netlists.    |
+|         | core cycles after BVALID, and the    |          | est_valid, est_lock or the          | The grade has no RTL change, so  |
+|         | copies load on every refinement      |          | weak-pass register, and work on     | the copies feed est_offset as in |
+|         | clock. A register that cuts the      |          | that path moves ahead of the        | 1.2.                             |
+|         | est_offset addition or the TRACK_MIN |          | update. The trial closed without an |                                  |
+|         | compare makes the update read the    |          | RTL stage (run r12), so the path is |                                  |
+|         | copy a cycle earlier, so the writes  |          | that of 1.2.                        |                                  |
+|         | two cycles ahead (records 3, 8 and   |          |                                     |                                  |
+|         | 11) take the old value and the       |          |                                     |                                  |
+|         | locked setting_writes run fails.     |          |                                     |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| GR-2    | In 1.1 the worst crossings tolerated | medium   | The crossing paths are candidate    | make grade-crossing-report on    |
+|         | 143.3 ps from AXI to core and 212.2  |          | cuts, and the crossings are judged  | the trial and final layouts, at  |
+|         | ps from core to AXI. Both lose 141.2 |          | by the crossing report after the    | least 80 ps either way (trial in |
+|         | ps with the period, which leaves 2.1 |          | clock tree and hold repair. The     | run r12; the final layout gives  |
+|         | ps and 71.0 ps against 80 ps. The    |          | routed trial tolerated 102.6 ps     | 100.0 ps late and 107.6 ps early |
+|         | hold cells that the 88 ps hold       |          | late and 103.0 ps early (run r12),  | in run r13)                      |
+|         | uncertainty needs appear only after  |          | so no cut was needed.               |                                  |
+|         | the clock tree and hold repair, so a |          |                                     |                                  |
+|         | placed trial overstates the 692 ps   |          |                                     |                                  |
+|         | budget.                              |          |                                     |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| GR-3    | With 2.95 mW SRAMs (23.6 mW) and     | medium   | M9 stays as in 1.2 and is held by   | the sign-off's ir check on the   |
+|         | about 21 mW of standard cells, the   |          | the frozen table, and the drop is   | grade and its frozen check on M9 |
+|         | block draws about 45 mW against 36.4 |          | budgeted at about 2.5%. No grid     |                                  |
+|         | mW, and the 1.2 drop of 2.03% scales |          | change was made. With M8 and M9 as  |                                  |
+|         | to about 2.5%, not 2.4%. M9 holds    |          | in 1.x the release gives 2.45% on   |                                  |
+|         | the LEF's supply pins, so wider or   |          | VDD and 2.02% on VSS (run r13;      |                                  |
+|         | denser M9 straps change the pins     |          | 2.46% in r12), and the margin of    |                                  |
+|         | that the drop-in keeps, and wider    |          | 0.05 points stays open.             |                                  |
+|         | straps brought 73 M7.W.2 errors in   |          |                                     |                                  |
+|         | 1.x.                                 |          |                                     |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| GR-4    | The grade stitches its chains afresh | medium   | The grade keeps the die, signal     | the frozen check on pins, pin    |
+|         | with the 74 settings copies and the  |          | pins, pin order, M9 supply straps   | order, outline and M9, the scan  |
+|         | weak-pass register on them, so every |          | and feed points of 1.2, and the     | shift simulation, and section 11 |
+|         | chain's length and order change, the |          | integration notes give the new      | of the integration notes         |
+|         | chip's scan patterns must be made    |          | Liberty models, chain description   |                                  |
+|         | again, and the supply current rises  |          | and supply current. Every           |                                  |
+|         | by about 20%. The spare flops are    |          | functional flop is scanned, the     |                                  |
+|         | non-scan cells with tied inputs and  |          | reset synchronizers and spare flops |                                  |
+|         | the reset synchronizers stay off the |          | excepted.                           |                                  |
+|         | chains, so the rule that every flop  |          |                                     |                                  |
+|         | is on a chain cannot hold.           |          |                                     |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| GR-5    | The 1.x ports constraints bound      | medium   | The grade has its own ports         | the sign-off's sdc and slack     |
+|         | core_rst_n to 470 ps, axi_aresetn to |          | constraints with 400, 800 and 1,600 | checks on the grade              |
+|         | 941 ps and the arc from axi_aresetn  |          | ps, and its locked limits cap the   |                                  |
+|         | to the VALID and READY outputs to    |          | longest set_max_delay at 1.6 ns.    |                                  |
+|         | 1,882 ps. At 625 MHz the last leaves |          |                                     |                                  |
+|         | 1,032 ps inside the block where the  |          |                                     |                                  |
+|         | master's next edge allows 750 ps, so |          |                                     |                                  |
+|         | a netlist that forces VALID and      |          |                                     |                                  |
+|         | READY low too late still signs off.  |          |                                     |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+
+The grade's trial closed without an RTL stage, so no RTL change was written
+and no review of RTL changes took place. The grade's own runs found the two
+faults below, which the review had not raised. They are kept in the form of
+section 2.
+
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| Finding | Failing case                         | Severity | Fix or reason for none              | Covered by                       |
++=========+======================================+==========+=====================================+==================================+
+| V-8     | The pin placer placed the pins by    | high     | grade/floorplan.tcl runs the 1.0    | the frozen check on pins and pin |
+|         | the grade's own netlist, and the     |          | floorplan and then moves each of    | order of the grade's sign-off    |
+|         | first grade layout failed the frozen |          | the 371 signal pins back onto its   |                                  |
+|         | check against the routed 1.2 layout  |          | 1.0 shape, which 1.1 and 1.2 kept,  |                                  |
+|         | with 349 pins moved and 289 changes  |          | and fails unless every one lies     |                                  |
+|         | of pin order (run r12).              |          | exactly there.                      |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| V-9     | Timed against core_clk, the ports of | medium   | The grade's ports constraints time  | the routed trial's hold of +8.7  |
+|         | scan chain 15, which holds the AXI   |          | scan_in[15] and scan_out[15]        | ps at FF (run r12), and the      |
+|         | registers and shifts on axi_aclk,    |          | against axi_clk and the ports of    | sign-off's sdc and slack checks  |
+|         | carried the 88 ps hold uncertainty   |          | the other 15 chains against         | on the grade                     |
+|         | between the clocks, although no scan |          | core_clk, with the same budgets.    |                                  |
+|         | path crosses between them. The       |          |                                     |                                  |
+|         | trial's repair left -24.0 ps of hold |          |                                     |                                  |
+|         | at FF on scan_out[15] (run r12).     |          |                                     |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+

@@ -323,3 +323,83 @@ read back from its own DEF gives the same clock insertion as 1.2 (section
 ``make eco12-views`` and ``make eco12-check-views`` build and check the
 views of release 1.2 under ``build/falcon_foe_eco_1_2/``, and its LEF and
 Liberty files are kept in ``views/1.2/``.
+
+---------------
+11. Release 2.0
+---------------
+
+Release 2.0 is a 1,250 MHz speed grade with the function of release 1.2,
+laid out afresh from the 1.2 RTL. It drops into the slot of 1.2. The die,
+the signal pin shapes, the pin order, the M9 supply straps and pins, and the
+chip grid's feed points of section 6 are those of 1.2, and the sign-off's
+frozen check holds them against the routed 1.2 layout. Ports, registers and
+bus behaviour are those of 1.2, and the interface specification, section
+11, lists the periods and bounds that differ.
+
+11.1 What the chip takes anew
+-----------------------------
+
+The chip must take the items below anew. ``make grade-views`` builds the
+views under ``build/falcon_foe_1250/`` and ``make grade-check-views`` checks
+them, and the LEF and Liberty files are kept in ``views/2.0/``.
+
+=========================  ===================================================
+Item                       Release 2.0
+=========================  ===================================================
+Timing model, slow         ``views/2.0/falcon_foe_SS.lib``
+Timing model, fast         ``views/2.0/falcon_foe_FF.lib``
+Abstract                   ``views/2.0/falcon_foe.lef``, with the pins of
+                           ``views/1.2/falcon_foe.lef``
+Scan chains                16 chains: 440 flops on chains 0, 2, 4, 6, 8, 10
+                           and 12, 441 on chains 1, 3, 5, 7, 9, 11, 13 and
+                           14, and 290 on the AXI chain 15, in the order of
+                           ``build/falcon_foe_1250/scan_chains.txt``
+Supply current             61.9 mA in the workload (hand-off report)
+Static drop, VDD / VSS     2.45% / 2.02% (sign-off)
+=========================  ===================================================
+
+The figures are those of run r13. The chip's scan patterns must be made
+again, because every chain's length and order change.
+
+11.2 Clocks and resets
+----------------------
+
+``core_clk`` runs at 0.800 ns and ``axi_aclk`` at 1.600 ns, still divided by
+two outside the block with aligned rising edges. Both shift at 10 ns. The
+chip must still hold the two clock pins within 80 ps of each other either
+way, and the grade's crossings tolerate 100.0 ps with
+``axi_aclk`` late and 107.6 ps with it early (``make
+grade-crossing-report``, run r13). The clock trees give
+220.8 ps of insertion on ``core_clk`` and 233.2 ps
+on ``axi_aclk``, with 22.7 ps of skew on ``core_clk`` at SS.
+
+The port budgets of section 4 are unchanged in ps. The reset bounds follow
+the new periods, at most 400 ps from the ``core_rst_n`` pin, 800 ps from the
+``axi_aresetn`` pin and 1,600 ps from ``axi_aresetn`` to the VALID and READY
+outputs.
+
+11.3 Scan
+---------
+
+The chains are stitched afresh and hold 6,898 flops. Every functional flop
+is on a chain, the 74 settings copies and the weak-pass register included.
+The reset synchronizers and the 46 spare flops are on no chain. Chain 15
+holds the AXI registers and shifts on ``axi_aclk``, so ``scan_in[15]`` and
+``scan_out[15]`` are timed against that clock, and chains 0 to 14 against
+``core_clk``. A chain with an odd number of flops gives its data inverted at
+``scan_out``, as in section 7.
+
+11.4 Power and spare cells
+--------------------------
+
+The supply grid is that of section 6, unchanged on every layer. The drop
+figures take each SRAM at 2.95 mW, the 2.5 mW of the specification scaled to
+1.25 GHz, so the block draws more current through the same M9 pins. The
+sign-off of the release gave 2.45% on VDD and 2.02% on VSS, worst at the
+SRAM of bank A0 (run r13, 2.46% and 2.03% in run r12), which leaves only
+0.05 points on VDD within the block's 2.5%. The chip's share of the drop
+must be budgeted with that in mind.
+
+The grade places the 46 spare groups of section 8 in its own layout, with
+the same cells, grid and names and none used. The spare flops are clocked
+from the nearest ``core_clk`` leaf, as in 1.1.

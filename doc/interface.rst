@@ -16,7 +16,8 @@ The block takes training symbols from the equalizer on a valid-only bus,
 gives its estimate to carrier recovery, and is configured through an
 AXI4-Lite slave. Its ports are listed below. ``core_clk`` is 1.0625 GHz and
 ``axi_aclk`` is ``core_clk`` divided by two, with each rising edge of
-``axi_aclk`` on a rising edge of ``core_clk``.
+``axi_aclk`` on a rising edge of ``core_clk``. Release 2.0 runs the same
+ports at 1.25 GHz, and section 11 gives what differs.
 
 ===================  ===  =====  ============  =============================================
 Name                 Dir  Width  Clock         Description
@@ -410,3 +411,41 @@ AXI reset with responses pending            BVALID and RVALID fall at once, the 
                                             old or its new value
 Core reset and a block start in one cycle   the beat is ignored
 ==========================================  ================================================================
+
+----------------------------
+11. Release 2.0 at 1,250 MHz
+----------------------------
+
+Release 2.0 is a 1,250 MHz speed grade of release 1.2. Its ports,
+registers, bus behaviour and outcomes are those of 1.2 as sections 1 to 10
+give them, and every count in core or AXI cycles is unchanged. The items
+that differ are listed below.
+
+==========================================  =========================  =========================
+Item                                        Release 1.2                Release 2.0
+==========================================  =========================  =========================
+``core_clk`` period                         0.941176 ns (1.0625 GHz)   0.800 ns (1.25 GHz)
+``axi_aclk`` period                         1.882353 ns (531.25 MHz)   1.600 ns (625 MHz)
+Time inside, ``sym_*`` to the port          533 ps                     392 ps
+register
+Time inside, estimate registers to          443 ps                     302 ps
+``est_*``
+Time inside, each AXI4-Lite path            1,004 ps                   722 ps
+``core_rst_n``, from the pin                at most 470 ps             at most 400 ps
+``axi_aresetn``, from the pin               at most 941 ps             at most 800 ps
+``axi_aresetn`` to the VALID and READY      at most 1,882 ps           at most 1,600 ps
+outputs
+Clock of ``scan_in[15]`` and                ``core_clk``               ``axi_clk``
+``scan_out[15]``
+==========================================  =========================  =========================
+
+The port budgets of section 2 are unchanged in ps, and the scan ports keep
+the 380 ps in and 470 ps out of the project's own constraints. Chain 15
+holds the AXI registers and shifts on ``axi_aclk``, so its two ports are
+timed against ``axi_clk``. The ports of chains 0 to 14 stay on
+``core_clk``. Both clocks still shift at 10 ns.
+
+A GAIN or TRACK_MIN write still takes effect on every update that falls at
+least two ``core_clk`` cycles after the write's ``s_axi_bvalid`` is asserted,
+which is now 1.6 ns, and an update that falls earlier uses the old value
+(section 6).

@@ -20,6 +20,8 @@ has 38,732 standard cells after synthesis (record runs/r07). The plan
 estimated about 50,000, but the lane rule of section 13 allows at most 10
 lanes, and one lane measured about 2,400 cells where the plan assumed 4,500
 (runs/r01). The top module and the sign-off level are both ``falcon_foe``.
+Release 2.0 is a speed grade of the same design at 1.25 GHz, with a
+sign-off level of its own (section 16).
 
 Training blocks of 1,024 symbols arrive eight symbols a cycle, as 128 beats.
 The capture unit removes the known QPSK modulation and writes the block into
@@ -540,7 +542,8 @@ and at FF, in the ``func`` mode. From release 1.1 the functional constraints
 carry this as uncertainty between the two clocks, 28 + 80 = 108 ps for setup
 and 8 + 80 = 88 ps for hold, both ways. Release 1.0 tolerates 20.9 ps with
 ``axi_aclk`` late and 19.6 ps with it early (runs/r09), and release 1.1
-104.4 ps and 100.4 ps (runs/r10).
+104.4 ps and 100.4 ps (runs/r10). Release 2.0 runs both clocks faster with
+the same uncertainties (section 16.2).
 
 9.2 Resets
 ----------
@@ -664,9 +667,10 @@ location after a first placement into 16 balanced chains, from
 ``scan_in[k]`` to ``scan_out[k]``. No chain changes clock. The AXI-domain
 flops take the highest-numbered chains, as many as their share of all flops
 gives and at least one, and the core flops fill the rest. Chains of one
-domain differ in length by at most one flop. The two flops of the AXI reset
-synchronizer have an asynchronous clear and stay out of the chains, and no
-chain ends on the first stage of a synchronizer. ``scan_out`` is tied low in
+domain differ in length by at most one flop. The four flops of the two reset
+synchronizers stay out of the chains (the two of the AXI reset have an
+asynchronous clear), and no chain ends on the first stage of a
+synchronizer. ``scan_out`` is tied low in
 the RTL until the chains are stitched.
 
 Flops that an ECO adds or puts to use stay off the chains, because a stitch
@@ -676,7 +680,9 @@ release 1.2 the weak-pass register ``u_refine.weak_pass`` is the spare flop
 ``spare_4_0_flop_1``, a ``DFFHQNx1`` without scan input. Scan can neither
 load nor observe it, and unlike a settings copy it holds its value between
 updates, so its stuck-at faults are not covered by the scan test. The
-testbench run ``lock_loss`` covers its function (section 12).
+testbench run ``lock_loss`` covers its function (section 12). Release 2.0
+is stitched afresh, and its chains hold the settings copies and the
+weak-pass register too (section 16.6).
 
 -------------
 11. Floorplan
@@ -895,7 +901,8 @@ group lies within 5 um of its grid point. The 460 spare logic cells are
 The clock pin of each spare flop is on the nearest leaf of the ``core_clk``
 tree, behind the units' root gates too, so that a fix can use the flop
 without new clock wiring. The leaves are at most 29.4 um from the flop, and
-no leaf takes more than four spare flops (runs/r10).
+no leaf takes more than four spare flops (runs/r10). Release 2.0 places the
+same 46 groups in its own layout, with none used (section 16.5).
 
 Release 1.2 uses nine spare cells of the groups ``spare_4_0`` and
 ``spare_4_1`` for the weak-pass register and its logic (section 15.1). The
@@ -971,13 +978,19 @@ Run                 Covers
 The cases live in ``tests/cases``. Release 1.2 reads its own folder,
 ``tests/cases/1.2``, which ``make eco12-cases`` writes with the patched
 generator. There only ``lock_loss`` and ``setting_writes`` differ from 1.1,
-and only the 1.2 design file names the folder, so releases 1.0 and 1.1 still
-read their own cases. The weak-pass sequence is part of ``lock_loss``
-because the sign-off allows no more than the twelve runs. ``make
+and only the design files of 1.2 and 2.0 name the folder, so releases 1.0
+and 1.1 still read their own cases. The weak-pass sequence is part of
+``lock_loss`` because the sign-off allows no more than the twelve runs. ``make
 eco12-old-rtl`` runs both rewritten runs on the 1.1 RTL with the 1.2
 testbench, model and cases, and passes only when both end with ``BENCH
 FAIL`` after loading their 1.2 case. This shows that they tell the two
 rules apart.
+
+Release 2.0 runs the 1.2 testbench, model and cases unchanged. The
+sign-off runs the bench at the period of the first clock in the design file,
+so the grade's runs and power windows are at 0.8 ns. Its own checks and the
+workload report take the same period (``BENCH_PERIOD_NS`` = 0.8 in
+``grade/config.mk``).
 
 The checks outside the testbench are listed below.
 
@@ -989,7 +1002,10 @@ Check                                    Covers
 ``scripts/check_floorplan.py``           utilization, keep-outs, pin sides, macro
                                          orientation, scan chains and routing layers of the
                                          placed design against this specification, and no
-                                         supply wire on M3 to M7 beyond a stack's pads
+                                         supply wire on M3 to M7 beyond a stack's pads. For
+                                         release 2.0 it holds the core and die to the frozen
+                                         1.0 outline in place of the utilization target
+                                         (``--frozen-outline``)
 Scan shift simulation                    a pattern shifted through every chain
 Four-state simulation                    no control output unknown after reset
 Power ratios                             the targets of section 10.1 from the three
@@ -1001,7 +1017,9 @@ Idle-lane operands                       no toggle of an idle lane's operand, ta
                                          flat layout
 Crossing report                          the skew between the two clock pins that the
                                          crossing paths tolerate, at least 80 ps either
-                                         way from release 1.1
+                                         way from release 1.1. Release 2.0 takes it on
+                                         its trial and final layouts (``make
+                                         grade-crossing-report``).
 ``scripts/check_spares.py``              from release 1.1: the spare groups, their places
                                          against the grid and the keep-outs, their ties,
                                          open outputs and flop clocks. In release 1.2 it
@@ -1009,7 +1027,12 @@ Crossing report                          the skew between the two clock pins tha
                                          A listed cell must drive a load and have an
                                          input off the tie net, any other cell must stay
                                          tied with open outputs, and the cells and groups
-                                         left are counted.
+                                         left are counted. In release 2.0 it checks the
+                                         46 groups of the grade's layout with none used
+                                         (``make grade-check-spares``).
+``scripts/compare_lef_pins.py``          release 2.0: the outline and every pin shape of
+                                         the grade's LEF against the LEF of 1.2, the M9
+                                         supply pins included (``make grade-lef-pins``)
 ``scripts/mask_diff.py``                 release 1.2: the nets and layers that differ from
                                          the 1.1 layout. It fails on a change in a held
                                          layer (V5 to M9), in the cells, pins or supply
@@ -1023,7 +1046,11 @@ Sign-off                                 the testbench on RTL and netlists, cove
 Both checks of release 1.2 are seen to fail on a bad input by ``make
 eco12-checks-selftest``: the spare check on a list without one used cell,
 and the mask check on the 1.0 layout taken as the later one against 1.1
-with M6 held.
+with M6 held. ``make grade-check-spares-selftest`` takes the tie cell out of
+a spare group of the grade's layout and sees the spare check fail on it,
+``make grade-check-floorplan-selftest`` sees the floorplan check fail
+against a frozen die 1.08 um wider, and ``make grade-lef-pins-selftest``
+sees the pin comparison fail on one VDD strap moved by 2.7 um.
 
 ----------------------------------
 13. Lane count and first synthesis
@@ -1100,6 +1127,11 @@ db3239d    Leaf gates on seldom-written registers and operand isolation in
            weak-pass register in refinement (sections 5.3 and 15). Reason: a
            single weak tracking block cost a whole acquisition without lock.
 =========  ==================================================================
+
+Release 2.0 changes no RTL. Its only patch,
+``grade/patches/00_design_clocks.patch``, changes the clock periods and the
+constraints path in the design file (section 16.1). The grade keeps the
+die, the core outline, the pin edges and the Vt rule of the table above.
 
 -------------------------
 14. Release 1.1 as an ECO
@@ -1266,5 +1298,251 @@ Masks kept                  every base layer, and V5 to M9
 The M1 shapes that differ are all lower enclosures of V1 vias onto cell
 pins, so no M1 wire changes. ``scripts/mask_diff.py`` (``make eco12-masks``)
 lists the nets and layers that differ from the 1.1 layout and fails on a
-held layer. ``make signoff`` rebuilds and signs off 1.0, 1.1 and 1.2 from a
-clean checkout, each in its own build folder.
+held layer. ``make signoff`` rebuilds and signs off 1.0, 1.1, 1.2 and the
+grade of section 16 from a clean checkout, each in its own build folder.
+
+------------------------------------------
+16. Release 2.0, the 1,250 MHz speed grade
+------------------------------------------
+
+Release 2.0 is a speed grade of release 1.2 for DSPs whose core clock runs
+at 1.25 GHz. Its function, ports, registers, lane count, SRAMs, reset scheme
+and modes are those of 1.2. It fits the slot of 1.2 in a chip, with the same
+die, signal pin shapes, pin order and M9 supply straps. Unlike 1.1 and 1.2 it
+is not an ECO but a new layout, built from the 1.2 RTL through GDS at the
+periods of section 16.2. Releases 1.0, 1.1 and 1.2 stay as they are.
+
+16.1 Level and sources
+----------------------
+
+The grade is the sign-off level ``falcon_foe_1250``. Its configuration
+``signoff/falcon_foe_1250.toml`` includes the locked
+``signoff/falcon_foe_1250.limits.toml``, and it builds in
+``build/falcon_foe_1250/``. Its own files stand in ``grade/``, as listed
+below.
+
+==========================  ======================================================
+File                        Contents
+==========================  ======================================================
+``grade/grade.mk``          make include, with the source copy and the
+                            ``grade-*`` targets
+``grade/config.mk``         settings that replace those of 1.0 in the grade's make
+``grade/constraints/``      ``func``, ``shift`` and ports constraints at the
+                            grade's periods
+``grade/patches/``          ``00_design_clocks.patch``
+``grade/floorplan.tcl``     the 1.0 floorplan, then the signal pins of 1.0
+                            (section 16.5)
+``grade/clock_tree.tcl``    the 1.0 clock-tree stage, then the spare groups
+                            (section 16.5)
+==========================  ======================================================
+
+``make grade-sources`` copies the sources into ``build/falcon_foe_1250/src``
+and applies the 1.1 patches, the 1.2 patches and then those of
+``grade/patches``. The grade has one patch, and it changes only the design
+file. It sets the clock periods to 0.8 ns and 1.6 ns and points the
+constraints path at ``grade/constraints``. The RTL of the grade is therefore
+exactly that of 1.2, and so are the testbench, the model and the cases of
+``tests/cases/1.2``.
+
+``make grade-TARGET`` runs the 1.0 target TARGET in a make of its own with
+``GRADE=1250``. In that make ``grade/config.mk`` replaces the build folder,
+the constraints and the flow settings that differ, and the 1.x builds never
+read it.
+
+16.2 Clocks and port budgets
+----------------------------
+
+The clocks keep their names, ports and edges, and only their periods change,
+as listed below.
+
+============  ============  ===================  =====  ====================
+Clock         Port          Functional period    Shift  Uncertainty
+============  ============  ===================  =====  ====================
+``core_clk``  ``core_clk``  0.800 ns (1.25 GHz)  10 ns  8 ps hold, 28 ps
+                                                        setup
+``axi_clk``   ``axi_aclk``  1.600 ns (625 MHz)   10 ns  8 ps hold, 28 ps
+                                                        setup
+============  ============  ===================  =====  ====================
+
+``axi_aclk`` is still ``core_clk`` divided by two outside the block, with
+aligned rising edges. Paths between the clocks keep the uncertainty of
+release 1.1, 108 ps for setup and 88 ps for hold either way, so the
+crossings must still tolerate 80 ps between the two clock pins. The
+insertion and skew targets of section 11.6 are unchanged.
+
+The port budgets of the specification stay as they are in ps (380 ps on
+``sym_*``, 470 ps on ``est_*`` with 10 fF, 850 ps on the AXI4-Lite ports and
+``irq``), and so do the project's own budgets of 380 ps on ``scan_in`` and
+470 ps on ``scan_out``. The time left inside the block for each kind of path
+at the slow corner is derived in the table below, before the 5% derates and
+from the mean clock arrival at the registers.
+
+=====================================  ====================================================
+Path                                   Time inside the block
+=====================================  ====================================================
+Core register to register              800 - 28 = 772 ps for clock-to-Q, logic, wire and
+                                       setup, about 600 ps of logic (15 LVT or 20 SLVT
+                                       stages of 35 to 45 ps)
+``sym_*`` to the port register         800 - 380 - 28 = 392 ps, and about 330 ps for the
+                                       ``sym_valid`` leaf-gate enable after the gate's
+                                       setup and its earlier clock
+Estimate register to ``est_*``         800 - 470 - 28 = 302 ps for clock-to-Q and the
+                                       wire to the east pins
+AXI4-Lite and ``irq``                  1,600 - 850 - 28 = 722 ps
+Core to AXI and AXI to core            800 - 108 = 692 ps, less the slow-corner delay of
+                                       the hold cells that the 88 ps hold uncertainty
+                                       puts on the same paths
+Root-gate enable                       about 800 - 28 - 125 = 650 ps before the gate's
+                                       setup, with its clock about 125 ps early
+=====================================  ====================================================
+
+The closest pair of edges between the clocks is one core period apart, which
+is why the crossings have 692 ps before their hold cells. The crossings are
+therefore judged by the crossing report after the clock tree and hold
+repair, because the hold cells appear only then.
+
+16.3 Reset bounds
+-----------------
+
+The bounds on the reset inputs were derived from the 1.x periods, and the
+grade's own ports constraints derive them again, as listed below.
+
+=========================================  ========  ========  ======================================
+Bound                                      1.x       2.0       Derivation
+=========================================  ========  ========  ======================================
+``core_rst_n`` to the synchronizer         470 ps    400 ps    half a core cycle
+``axi_aresetn``, every other path          941 ps    800 ps    a core cycle
+``axi_aresetn`` to the VALID and READY     1,882 ps  1,600 ps  an AXI cycle including the master's
+outputs                                                        850 ps, which leaves 750 ps inside
+=========================================  ========  ========  ======================================
+
+The 1.x bound of 1,882 ps would leave 1,032 ps inside the block at 625 MHz,
+where the master's next edge allows 750 ps. The locked limits of the grade
+cap the longest ``set_max_delay`` at 1.6 ns.
+
+16.4 Trial and pipeline
+-----------------------
+
+RTL stages were to be added only where a placed trial showed the need. The
+1.2 sources were synthesized at 0.8 ns and placed on the 1.x floorplan with
+SLVT allowed (run r12). Synthesis gave 39,167 cells, and its own timing
+estimate missed 800 ps by 53 ps. Placed and before any timing repair, the
+trial had a worst setup slack of -60.5 ps, a total of -729.3 ps and 37
+failing endpoints, in the units listed below.
+
+===========  =========  ===========  ===================================================
+Unit         Endpoints  Worst slack  Worst path
+===========  =========  ===========  ===================================================
+Lanes        32         -60.5 ps     ``g_lane[4].u_lane.frequency[0]`` to
+                                     ``sine_index[1]``, the phase accumulator's adder
+                                     into the table index
+Refinement   5          -21.9 ps     ``u_refine.segment[1]`` to ``unwrapped[0][20]``
+Other units  0
+===========  =========  ===========  ===================================================
+
+The trial then went on through the flow. Its slacks after each stage are
+listed below (run r12).
+
+=========================================  ============  ==========================
+Stage                                      Setup at SS   Hold at FF
+=========================================  ============  ==========================
+Placed, no repair, ideal clocks            -60.5 ps      n/a
+Clock tree and repair at global route      +4.9 ps       -24.0 ps, on
+                                                         ``scan_out[15]`` only
+Routed, AXI chain's ports on ``axi_clk``   +12.7 ps      +8.7 ps
+=========================================  ============  ==========================
+
+The hold failure at global route lay on a scan port and is treated in
+section 16.6. The routed trial's crossing report gives 102.6 ps with
+``axi_aclk`` late and 103.0 ps with it early, and its clock trees give
+220.5 ps of insertion on ``core_clk``, 231.1 ps on ``axi_clk`` and 26.1 ps
+of skew at SS.
+
+The placed paths closed with the repair after the clock tree, so no RTL
+stage was added. The grade has no RTL change, and because none was written,
+no review of RTL changes took place. The settings copies still feed
+``est_offset``, ``est_valid``, ``est_lock`` and the weak-pass register with
+no register between, so a GAIN or TRACK_MIN write takes effect at the same
+update as in 1.2. The cycle counts of 1.2 hold, as listed below.
+
+==========================================  =============  ==========  ==================
+Figure (cycles)                             Limit          1.2 (r11)   2.0 (run r13)
+==========================================  =============  ==========  ==================
+Acquisition at ten lanes                    28,840         28,718      28,718
+Tracking latency                            1,100          1,057       1,057
+==========================================  =============  ==========  ==================
+
+16.5 Floorplan, pins and spare cells
+------------------------------------
+
+The floorplan of section 11 is kept as it is. The outline of 160.38 um by
+108.54 um, the macros, regions and keep-outs, and the power grid of section
+11.5 with its M9 straps are those of 1.x.
+
+The pin placer places the pins by the grade's own netlist, which would move
+them. ``grade/floorplan.tcl`` therefore runs the 1.0 floorplan and then moves
+each of the 371 signal pins back onto its shape in the 1.0 floorplan, which
+1.1 and 1.2 kept. The stage fails unless every signal pin lies exactly on
+that shape. A first grade run without this step failed the sign-off's frozen
+check with 349 pins moved and 289 changes of pin order (run r12). The
+frozen table of the grade's configuration holds the pins, the pin order, the
+outline and the M9 layer against the routed 1.2 layout.
+
+The clock-tree stage ``grade/clock_tree.tcl`` runs the 1.0 stage and then
+places the 46 spare groups of section 11.8 before routing, on the same 12
+by 8 grid with the same cells and the placement script of 1.1
+(``eco/spares.tcl``). Their inputs are tied low, and each spare flop is
+clocked from the nearest ``core_clk`` leaf and stays off the chains. Every
+spare cell and tie net is marked dont_touch, because the later repairs would
+otherwise remove the unloaded cells or buffer the ties.
+
+16.6 Scan
+---------
+
+The grade is stitched afresh into 16 chains of 6,898 scan flops. Every
+functional flop is on a chain, the 74 settings copies and the weak-pass
+register included, so scan now loads and observes them. The four
+reset-synchronizer flops and the 46 spare flops stay off the chains. Chain
+15 holds the AXI registers and shifts on ``axi_aclk``, and the core flops
+fill chains 0 to 14. Chains 0, 2, 4, 6, 8, 10 and 12 hold 440 flops, chains
+1, 3, 5, 7, 9, 11, 13 and 14 hold 441, and the AXI chain 15 holds 290 (run
+r13). The order stands in ``build/falcon_foe_1250/scan_chains.txt``.
+
+The grade's ports constraints time ``scan_in[15]`` and ``scan_out[15]``
+against ``axi_clk``, and the ports of the other 15 chains against
+``core_clk``. Timed against ``core_clk``, the ports of the AXI chain carried
+the 88 ps hold uncertainty between the clocks, although no scan path
+crosses between them. The trial's repair could not meet that hold, which
+stood at -24.0 ps at FF on ``scan_out[15]`` (run r12).
+
+16.7 Power, IR drop and Vt
+--------------------------
+
+Each SRAM is taken at 2.95 mW as if it were accessed every cycle, in the
+sign-off's IR analysis and in the hand-off IR report. The 2.5 mW of section
+11.5 is an energy per access at 1.0625 GHz, and scaled to 1.25 GHz it gives
+2.95 mW, or 23.6 mW for the eight SRAMs. The limit of 2.5% per rail is
+unchanged. With the standard cells estimated at about 21 mW, the block
+draws about 45 mW against the 36.4 mW of 1.2, and the 1.2 drop of 2.03% on
+VDD, scaled with it, becomes about 2.5%, at the limit.
+
+M9 carries the supply pins of the LEF, so its straps stay exactly as in 1.2.
+No grid change was made, and M8 and M9 are those of 1.x. The first sign-off
+of the grade gave a drop of 2.46% on VDD and 2.03% on VSS, worst at the SRAM
+of bank A0 (x 18.5 um, y 95.6 um, run r12). The release gives 2.45% on VDD
+and 2.02% on VSS at 43.16 mW in the sign-off workload (run r13), which
+leaves 0.05 points on VDD and stays an open item. The hand-off report gives
+a supply current of 61.9 mA.
+
+Dynamic power scales about equally in the acquisition, tracking and idle
+windows, so the faster clock moves the power ratios little. Leakage does
+not scale with the clock, and SLVT leaks about ten times as much as LVT in
+every window, so each SLVT cell raises the tracking ratio, which 1.2 meets with 0.67 points
+to spare. SLVT therefore goes only where a path needs it, within the 28% of
+section 11.7. Synthesis and the repair after the tree pick SLVT for speed,
+and the grade's clock-tree stage then returns every SLVT data cell with at
+least 100 ps of setup slack at SS to its LVT twin (``VT_RECOVERY_SLACK`` in
+``grade/config.mk``). Clock cells keep their Vt, and the repair at global
+route takes back any path that falls short. In run r12 this returned 829 of
+6,355 SLVT cells and lowered the share from 13.44% to 11.69%. The ratios are
+measured on the grade's netlist at 0.8 ns (section 12).

@@ -97,10 +97,46 @@ constrained  the scan ports had no delays, from the same lines.
 rebuilt      ``views/2.0`` did not exist yet.
 ===========  =================================================================================
 
-With both fixes the flow gives +13.5 ps setup and +6.7 ps hold (FF) at
-routing, and the layout is that of run r13.
+With both fixes (step f below) the flow gives +13.5 ps setup and +6.7 ps
+hold (FF) at routing, and a second sign-off of that layout gave SIGNOFF
+PASS with 30 checks passed: setup +20.0 ps, hold +7.3 ps, 43.19 mW and a
+drop of 2.45% (VDD) and 2.02% (VSS).
 
-5. Not checked
+5. Vt recovery
+==============
+
+On the layout of step f, 6,353 cells (13.44%) are SLVT. Their worst setup
+slack at the slow corner, read at each cell's output with placement
+parasitics, is spread as listed below.
+
+=================  ===========
+Worst slack        SLVT cells
+=================  ===========
+under 50 ps        2,950
+50 to 100 ps       2,485
+100 to 200 ps      494
+200 ps and more    424
+=================  ===========
+
+SLVT leaks in every window, so it may stay only where a path needs it. The
+grade's clock-tree stage now returns every SLVT data cell with at least
+100 ps of setup slack to its LVT twin after the tree and the spare groups
+(step g): 829 of 6,355 cells. Clock cells keep their Vt, and the repair at
+global route may take back any path that falls short. A threshold of 100 ps
+leaves room for the 20 or so stages of a path that could each slow by a few
+picoseconds.
+
+====  ===========================================  ================  =======  ======  ======  ========  ===  ============
+Step  Change                                       Stage             WNS      TNS     Hold    Overflow  DRC  SLVT
+====  ===========================================  ================  =======  ======  ======  ========  ===  ============
+f     pins on their 1.0 shapes, scan ports by      routed            +13.5    0       +6.7    5         0    13.44%
+      name
+g     SLVT back to LVT at 100 ps of slack          routed            +12.1    0       +8.9    5         0    11.69%
+====  ===========================================  ================  =======  ======  ======  ========  ===  ============
+
+The layout of step g is that of run r13.
+
+6. Not checked
 ==============
 
 The placed slack by unit was not taken again after step a, and step a's

@@ -21,6 +21,9 @@ r08    03985f0             sign-off           +29.1     0         +7.3    0     
 r09    e785ba5             release            +29.1     0         +7.3    0         0      6,666 cells
 r10    3b3b881             release 1.1 (ECO)  +32.2     0         +9.5    0         0      6,840 cells
 r11    f21483b             release 1.2 (ECO)  +32.2     0         +9.5    0         0      6,840 cells
+r12    before 5f71775      detailed place     -60.5     -729.3    n/a     n/a       n/a    59% used
+r12    aa2a58c             sign-off           +20.0     0         +7.3    5         0      6,989 cells
+r13    2557fad             sign-off 2.0       +20.0     0         +7.7    5         0      6,988 cells
 =====  ==================  =================  ========  ========  ======  ========  =====  ================
 
 The r01 slack is synthesis's own estimate of the layout. The r05 to r11
@@ -33,6 +36,14 @@ rebuilt 1.0 and 1.1 with the figures of r09 and r10. ``runs/signoff.csv``
 holds those of r08 for 1.0, of r10 for 1.1 and of r11's layout for 1.2,
 written by the sign-off command's ``--record``.
 
+Run r12 is the trial of the 1,250 MHz grade: its first row is the placed
+1.2 RTL at 0.8 ns before any timing repair, its second the sign-off of the
+layout with the pins and scan-port fixes, before the Vt recovery. Run r13
+signed off the grade's final layout with ``--record``. Timing of the grade
+is at 0.8 ns, and its overflow is the global router's last count (5
+tracks, which detailed routing cleared).
+``runs/signoff.csv`` holds the grade's figures of r13.
+
 The pictures ``runs/placement.png``, ``runs/layout.png`` and
 ``runs/clock_trees.png`` are those of ``make eco12-pictures`` in run r11,
 the 1.2 layout, drawn from the final DEF by ``scripts/unit_pictures.py``
@@ -41,3 +52,9 @@ routes of the 15 nets that 1.2 changed and its used spare cells, drawn by
 ``scripts/eco_picture.py`` in the same target. ``runs/ir_drop.png`` maps
 the sign-off's IR analysis of the 1.2 layout in run r11, drawn by ``make
 eco12-drop-map`` (``scripts/drop_map.py``).
+
+The pictures of release 2.0, ``runs/layout_2_0.png``,
+``runs/placement_2_0.png``, ``runs/clock_trees_2_0.png`` and
+``runs/ir_drop_2_0.png``, are those of ``make grade-pictures`` and ``make
+grade-drop-map`` on the layout of run r13, drawn from the grade's final
+DEF and the sign-off's IR analysis of it.
