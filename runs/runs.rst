@@ -24,6 +24,7 @@ r11    f21483b             release 1.2 (ECO)  +32.2     0         +9.5    0     
 r12    before 5f71775      detailed place     -60.5     -729.3    n/a     n/a       n/a    59% used
 r12    aa2a58c             sign-off           +20.0     0         +7.3    5         0      6,989 cells
 r13    2557fad             sign-off 2.0       +20.0     0         +7.7    5         0      6,988 cells
+r14    419eb11             release 2.0        +20.0     0         +7.7    5         0      6,988 cells
 =====  ==================  =================  ========  ========  ======  ========  =====  ================
 
 The r01 slack is synthesis's own estimate of the layout. The r05 to r11
@@ -39,7 +40,9 @@ written by the sign-off command's ``--record``.
 Run r12 is the trial of the 1,250 MHz grade: its first row is the placed
 1.2 RTL at 0.8 ns before any timing repair, its second the sign-off of the
 layout with the pins and scan-port fixes, before the Vt recovery. Run r13
-signed off the grade's final layout with ``--record``. Timing of the grade
+signed off the grade's final layout with ``--record``, and run r14 is the
+release run of 2.0, which rebuilt 1.0, 1.1, 1.2 and 2.0 identically and
+signed off all four (``runs/r14_release_2_0.rst``). Timing of the grade
 is at 0.8 ns, and its overflow is the global router's last count (5
 tracks, which detailed routing cleared).
 ``runs/signoff.csv`` holds the grade's figures of r13.
