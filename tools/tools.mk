@@ -11,7 +11,7 @@ EQUIVALENCE = eqcheck
 # run_synthesis: netlist, hints and report into SYNTH_DIR
 define run_synthesis
 	@mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTHESIS) $(or $(SYNTH_SCRIPT),tools/synth.tcl) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-040|wns|tns" $(SYNTH_DIR)/synth.log
 endef
 
