@@ -8,6 +8,10 @@ include flow/config.mk
 ifdef GRADE
 include grade/config.mk
 endif
+# The low-power grade's make replaces some of the grade's.
+ifeq ($(GRADE_RELEASE),2.1)
+include grade/2.1/config.mk
+endif
 include tools/tools.mk
 
 SHELL        = /bin/bash
@@ -33,7 +37,8 @@ LAYOUT_TCL                 = flow/libraries.tcl flow/checks.tcl
 SIGNOFF                    = signoff/$(DESIGN_NAME).toml
 
 .PHONY: all synth floorplan place ci ci-function ci-place ci-eco-function ci-eco12-function ci-equivalence ci-early ci-check-floorplan \
-        ci-grade-function ci-grade-place ci-grade-equivalence ci-grade-early equivalence early check-floorplan lanes units clean FORCE
+        ci-grade-function ci-grade-place ci-grade-equivalence ci-grade-early \
+        ci-lp-function ci-lp-place ci-lp-equivalence ci-lp-early equivalence early check-floorplan lanes units clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -116,7 +121,8 @@ check-floorplan: $(BUILD)/floorplan.def $(BUILD)/detail_place.def
 
 # Every step runs, and the target fails if any of them did.
 CI_STEPS = function eco-function eco12-function place equivalence early check-floorplan \
-           grade-function grade-place grade-equivalence grade-early
+           grade-function grade-place grade-equivalence grade-early \
+           lp-function lp-place lp-equivalence lp-early
 
 ci:
 	@passed=0; failed=0; \
@@ -147,6 +153,14 @@ ci-grade-function: grade-sources
 ci-grade-place: grade-place
 ci-grade-equivalence: grade-equivalence
 ci-grade-early: grade-early
+
+# The low-power grade: its bench on its sources, then the same steps
+ci-lp-function: lp-sources
+	signoff run $(LP_SIGNOFF) -j $(NUM_CORES) --only lock,design,bench --out build/ci/lp_function
+
+ci-lp-place: lp-place
+ci-lp-equivalence: lp-equivalence
+ci-lp-early: lp-early
 
 ci-place: place
 ci-equivalence: equivalence
@@ -189,4 +203,5 @@ ifndef GRADE
 include eco/eco.mk
 include eco/1.2/eco.mk
 include grade/grade.mk
+include grade/2.1/lp.mk
 endif

@@ -179,12 +179,18 @@ if {$moved} {
     error "spares: $moved existing instances moved"
 }
 
+# A level may allow the legalized cells further from their point than the
+# reach that keeps the points clear of the macros.
+set place_reach $reach
+if {[info exists ::env(SPARE_PLACE_REACH)] && $::env(SPARE_PLACE_REACH) ne ""} {
+    set place_reach $::env(SPARE_PLACE_REACH)
+}
 set far 0
 foreach entry $spares {
     lassign $entry inst x y
     lassign [micron_box [$inst getBBox]] x_min y_min x_max y_max
-    if {$x_min < $x - $reach || $x_max > $x + $reach || $y_min < $y - $reach || $y_max > $y + $reach} {
-        puts "spares: [$inst getName] lies outside $reach um of its grid point"
+    if {$x_min < $x - $place_reach || $x_max > $x + $place_reach || $y_min < $y - $place_reach || $y_max > $y + $place_reach} {
+        puts "spares: [$inst getName] lies outside $place_reach um of its grid point"
         incr far
     }
 }

@@ -295,8 +295,8 @@ def check(report, options):
             found = " ".join(f"{kind}:{counts[kind]}" for kind in sorted(counts))
             report.miss(f"spare_mix group spare_{point[0]}_{point[1]} holds {found}")
 
-    # places
-    reach = float(values["SPARE_REACH"][0])
+    # places, within the placement reach where a level sets one
+    reach = float(os.environ.get("SPARE_PLACE_REACH", "").strip() or values["SPARE_REACH"][0])
     for point, members in sorted(groups.items()):
         x, y = points.get(point, (None, None))
         for name in sorted(members):
