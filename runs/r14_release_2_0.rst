@@ -58,7 +58,7 @@ Figure                                      Limit             1.2 (r11)       2.
 Setup slack at SS (ps)                      0                 +32.2           +20.0
 Hold slack at FF (ps)                       0                 +9.5            +7.7
 Crossing skew tolerated, late / early (ps)  80                103.8 / 99.4    100.0 / 107.6
-Insertion ``core_clk`` / ``axi_clk`` (ps)                     350 / 420       236.1 / 232.0 220.8 / 233.2
+Insertion ``core_clk`` / ``axi_clk`` (ps)   350 / 420         236.1 / 232.0   220.8 / 233.2
 Skew, ``core_clk`` (ps)                     80                28.1            22.7
 SLVT share (%)                              28                5.62            11.69
 Flops behind clock gates (%)                92                97.70           97.70
