@@ -33,6 +33,9 @@ SIGNOFF_OPTIONS  ?=
 BENCH_PERIOD_NS  ?=
 PERIOD_OPTION     = $(if $(BENCH_PERIOD_NS),--period-ns $(BENCH_PERIOD_NS))
 
+# --wire loads the extracted wire into the power check's timer (2.1 on)
+POWER_RATIO_OPTIONS ?=
+
 OWN_CHECKS        = vt_share gated_flops power_ratios idle_operands xprop scan_shift
 
 .PHONY: signoff checks checks-selftest power-split $(OWN_CHECKS:%=check-%)
@@ -66,7 +69,8 @@ power_ratios_command = python3 scripts/power_ratios.py --simulate $(SIMULATE) --
     --cells $(CELL_MODELS) --models $(SRAM_MODELS) --bench $(BENCH_FILE) \
     --window-module scripts/power_window.sv --report-tcl scripts/power_report.tcl \
     --lef $(ALL_LEF) --liberty $(TT_LIB_FILES) --sdc $(SDC_FILE) --rcx-rules $(RCX_RULES) \
-    --layer-rc $(PLATFORM_DIR)/setRC.tcl --placed $(PLACED_DEF) --threads $(CHECK_THREADS) $(PERIOD_OPTION)
+    --layer-rc $(PLATFORM_DIR)/setRC.tcl --placed $(PLACED_DEF) --threads $(CHECK_THREADS) $(PERIOD_OPTION) \
+    $(POWER_RATIO_OPTIONS)
 
 idle_operands_command = python3 scripts/idle_operands.py --simulate $(SIMULATE) --cells $(CELL_MODELS) \
     --models $(SRAM_MODELS) --bench $(BENCH_FILE) --lef $(ALL_LEF) --threads $(CHECK_THREADS) $(PERIOD_OPTION)
@@ -91,15 +95,23 @@ check-power_ratios: $(CELL_MODELS)
 check-idle_operands: $(CELL_MODELS)
 	$(idle_operands_command) --netlist $(FINAL_NETLIST) --work $(CHECKS_DIR)/idle --out $(CHECKS_DIR)/idle_operands.txt
 
-# The power check again with a per-instance report of each window, summed by
-# unit (an analysis, not a check: its table goes into the run records).
+# The power check again, with the whole workload run as a fourth window, and
+# per-instance reports with and without the extracted wire and the net
+# capacitances of each window, split by unit and by group (an analysis, not a
+# check: its tables go into the run records).
+# A ratio above its limit still gives the split, and power_split.py stops on
+# any other miss of the power check.
+POWER_SPLIT_DIR     = $(CHECKS_DIR)/power_split
+POWER_SPLIT_WINDOWS = tracking acquisition idle workload
+
 power-split: $(CELL_MODELS)
-	$(power_ratios_command) --netlist $(FINAL_NETLIST) --layout $(FINAL_DEF) --work $(CHECKS_DIR)/power_split \
-	    --instances $(CHECKS_DIR)/power_split --out $(CHECKS_DIR)/power_split_ratios.txt || true
-	python3 scripts/power_split.py --netlist $(FINAL_NETLIST) --lef $(ALL_LEF) \
-	    $(foreach w,tracking acquisition idle,--report $(w)=$(CHECKS_DIR)/power_split/$(w).instances) \
-	    > $(CHECKS_DIR)/power_split.txt
-	cat $(CHECKS_DIR)/power_split.txt
+	rm -rf $(POWER_SPLIT_DIR) $(CHECKS_DIR)/power_split.txt $(CHECKS_DIR)/power_split_ratios.txt
+	$(power_ratios_command) --netlist $(FINAL_NETLIST) --layout $(FINAL_DEF) --work $(POWER_SPLIT_DIR) \
+	    --instances $(POWER_SPLIT_DIR) --workload --out $(CHECKS_DIR)/power_split_ratios.txt || true
+	python3 scripts/power_split.py --netlist $(FINAL_NETLIST) --layout $(FINAL_DEF) --lef $(ALL_LEF) \
+	    --folder $(POWER_SPLIT_DIR) --windows $(POWER_SPLIT_WINDOWS) --ratios $(CHECKS_DIR)/power_split_ratios.txt \
+	    --root-gates $(foreach gate,$(CTS_ROOT_GATES),'$(gate)') --supply $(SUPPLY_VOLTS) \
+	    --out $(CHECKS_DIR)/power_split.txt
 
 # Every check runs, and the target fails if any of them missed.
 checks:

@@ -6,6 +6,7 @@
 
 import argparse
 import concurrent.futures
+import math
 import os
 import re
 import shlex
@@ -22,6 +23,8 @@ WINDOWS = {
     "tracking":    ("workload", "track_start_ns", "track_end_ns"),
     "idle":        ("idle", "idle_start_ns", "idle_end_ns"),
 }
+# The whole workload run, a window of the power split only
+WORKLOAD = "workload"
 SCOPE = ["falcon_foe_tb", "dut"]
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 
@@ -57,6 +60,29 @@ def convert(options, design, name, dump, window):
     return pins, skipped
 
 
+def run_end(text, run):
+    """Last core cycle of a passed run, and its core clock period in ns."""
+    period = re.search(r"^run \w+, core clock period ([0-9.]+) ns$", text, re.MULTILINE)
+    cycles = re.search(rf"^run {run}: 0 errors at cycle (\d+)$", text, re.MULTILINE)
+    if not period or not cycles:
+        raise PowerError(f"run {run} prints no clock period or last cycle")
+    return int(cycles.group(1)), float(period.group(1))
+
+
+# The dump of a whole run has no $dumpoff. It ends at the bench's $finish,
+# on a rising edge next to the last cycle that the run prints.
+def convert_whole(options, design, name, dump, cycles, period):
+    pins = os.path.join(options.work, f"{name}_pins.vcd")
+    start, end, skipped = activity.pin_dump(dump, pins, design, SCOPE)
+    os.remove(dump)
+    earliest = round((cycles - 1) * period * 1000)
+    latest = round((cycles + 1) * period * 1000)
+    if start != 0 or not earliest <= end <= latest:
+        raise PowerError(f"{name}: the dump covers {start} to {end} ps, the run ends between "
+                         f"{earliest} and {latest} ps")
+    return pins, skipped, end
+
+
 # ------------------------------------------------------------------------------
 # Power analysis
 # ------------------------------------------------------------------------------
@@ -75,6 +101,10 @@ def analyse(options, name, activity_file, layout, parasitics):
         "POWER_SCOPE": "/".join(SCOPE),
         "POWER_ACTIVITY": activity_file,
         "POWER_INSTANCES": os.path.join(options.instances, f"{name}.instances") if options.instances else "",
+        "POWER_WIRE_LOADED": os.path.join(options.work, f"{name}_loaded.spef") if options.wire else "",
+        "POWER_WIRE_SPEF": os.path.join(options.instances, f"{name}.spef") if options.instances else "",
+        "POWER_WIRE_INSTANCES": os.path.join(options.instances, f"{name}_wire.instances") if options.instances else "",
+        "POWER_NET_CAPS": os.path.join(options.instances, f"{name}.nets") if options.instances else "",
     })
     log = os.path.join(options.work, f"{name}_power.log")
     command = shlex.split(options.openroad) + [options.report_tcl]
@@ -95,8 +125,10 @@ def analyse(options, name, activity_file, layout, parasitics):
         if not row:
             raise PowerError(f"{name}: no {group} row in {log}")
         watts[group] = [float(value) for value in row.groups()]
-    if options.instances and not os.path.getsize(os.path.join(options.instances, f"{name}.instances")):
-        raise PowerError(f"{name}: the per-instance report is empty, see {log}")
+    for suffix in (".instances", "_wire.instances", ".nets") if options.instances else ():
+        path = os.path.join(options.instances, name + suffix)
+        if not os.path.exists(path) or not os.path.getsize(path):
+            raise PowerError(f"{name}: {path} is missing or empty, see {log}")
     pins = int(annotated.group(1)) + int(unannotated.group(1))
     os.remove(activity_file)
     return watts, 100.0 * int(annotated.group(1)) / pins
@@ -127,13 +159,17 @@ def check(report, options):
     stamps = [os.path.getmtime(path) for path in inputs]
     report.note(f"SOURCE {options.netlist}")
     report.note(f"PARASITICS {parasitics} from {layout}")
+    if options.wire and parasitics == "extracted":
+        report.note("WIRE extracted wire capacitance loaded into the timer")
+    elif parasitics == "extracted":
+        report.note("WIRE none: pin capacitance only, the extraction is not loaded into the timer")
     report.note("CORNER typical")
     report.note(f"ACTIVITY gate-level simulation from a random start (seed {options.seed})")
 
     pool = concurrent.futures.ThreadPoolExecutor(max_workers=options.threads)
 
     # Window times from plain runs
-    runs = sorted({run for run, _, _ in windows.values()})
+    runs = sorted({run for run, _, _ in windows.values()} | ({WORKLOAD} if options.workload else set()))
     texts = dict(zip(runs, pool.map(lambda run: bench_run(options, run, run), runs)))
     times = {}
     for name, (run, start, end) in windows.items():
@@ -157,7 +193,20 @@ def check(report, options):
             raise PowerError(f"{name}: the window moved between runs")
         return dump
 
-    dumps = dict(zip(windows, pool.map(dump_window, windows)))
+    # The whole workload run, dumped from time 0 to past its last cycle
+    def dump_whole():
+        cycles, period = run_end(texts[WORKLOAD], WORKLOAD)
+        dump = os.path.join(options.work, f"{WORKLOAD}.vcd")
+        text = bench_run(options, f"{WORKLOAD}_dump", WORKLOAD,
+                         [f"+window_dump={dump}", "+window_from_ns=0",
+                          f"+window_to_ns={math.ceil((cycles + 2) * period)}"],
+                         ("falcon_foe_tb", "power_window"))
+        if run_end(text, WORKLOAD) != (cycles, period):
+            raise PowerError(f"{WORKLOAD}: the run ended at another cycle with its dump")
+        return dump, cycles, period
+
+    jobs = list(windows) + ([WORKLOAD] if options.workload else [])
+    dumps = dict(zip(jobs, pool.map(lambda name: dump_window(name) if name in windows else dump_whole(), jobs)))
     design = netlist.read_verilog(options.netlist)
     converted = {}
     for name, (start, end) in times.items():
@@ -165,10 +214,16 @@ def check(report, options):
         converted[name] = pins
         report.note(f"WINDOW {name} {windows[name][0]} {start} ns to {end} ns, "
                     f"{len(skipped)} pins on port bits or constants left to propagation")
+    if options.workload:
+        dump, cycles, period = dumps[WORKLOAD]
+        pins, skipped, end = convert_whole(options, design, WORKLOAD, dump, cycles, period)
+        converted[WORKLOAD] = pins
+        report.note(f"WINDOW {WORKLOAD} {WORKLOAD} 0 ns to {end / 1000:g} ns, the whole run of {cycles} cycles, "
+                    f"{len(skipped)} pins on port bits or constants left to propagation")
 
     # Power of each window
-    results = dict(zip(windows, pool.map(
-        lambda name: analyse(options, name, converted[name], layout, parasitics), windows)))
+    results = dict(zip(jobs, pool.map(
+        lambda name: analyse(options, name, converted[name], layout, parasitics), jobs)))
     pool.shutdown()
     for name, (watts, coverage) in results.items():
         cells = watts["Total"][3] - watts["Macro"][3] - watts["Pad"][3]
@@ -188,6 +243,8 @@ def check(report, options):
     report.figure("idle_ratio_pct", round(100.0 * idle_cells / acquisition, 2), high=options.idle_limit, unit="%")
     report.figure("tracking_ratio_pct", round(100.0 * tracking / acquisition, 2),
                   high=options.tracking_limit, unit="%")
+    if options.workload:
+        report.figure("workload_power_mw", round(1e3 * results[WORKLOAD][0]["Total"][3], 4))
 
     if [os.path.getmtime(path) for path in inputs] != stamps:
         report.miss("the netlist or the layout changed during the check")
@@ -218,6 +275,10 @@ def main():
     parser.add_argument("--tracking-limit", type=float, default=35.0)
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--instances", help="folder for a per-instance power report of each window")
+    parser.add_argument("--wire", action="store_true",
+                        help="load the extracted wire capacitance into the timer")
+    parser.add_argument("--workload", action="store_true",
+                        help="also measure the whole workload run, as a window of that name")
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
     options = parser.parse_args()

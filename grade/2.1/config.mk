@@ -76,4 +76,12 @@ override settings_clock_tree = $(corners) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_R
                                MACRO_PLACE_HALO BANK_A_MACROS BANK_B_MACROS CAPTURE_WIDTH $(GRADE_SPARE_SETTINGS) \
                                POWER_PRICE SPARE_PLACE_REACH
 
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# The power check counts the extracted wire, which the checks of 1.x and 2.0
+# leave out of the timer.
+override POWER_RATIO_OPTIONS = --wire
+
 .DEFAULT_GOAL := all
