@@ -44,6 +44,24 @@ override inputs_synth       = $(RTL_FILES) tools/synth_lp.tcl $(SDC_FILES) $(POW
 override settings_synth     = LANES LIB_FILES DONT_USE_CELLS CLOCK_GATE_CELL NUM_CORES SYNTH_POWER_WEIGHT
 
 # ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# M9 and every via to it stay those of 2.0. Below them, each capture SRAM gets
+# an M8 line along every VDD pin row, one more M4-to-M8 stack between each two
+# of the 1.0 grid, and its broken M8 straps joined (run r16). The 0.2 um line
+# stays under the 0.5 um width at which the M8 spacing rule grows.
+override STAGE_SCRIPT_power_grid = grade/2.1/power_grid.tcl
+export PDN_LP_MACROS        = u_capture.u_bank_*
+export PDN_LP_NET           = VDD
+export PDN_LP_M8_WIDTH      = 0.2
+export PDN_LP_STACKS        = 1
+override inputs_power_grid  = $(BUILD)/scan_swap.odb grade/2.1/power_grid.tcl flow/power_grid.tcl $(LAYOUT_TCL)
+override settings_power_grid = $(libraries) PDN_M9_WIDTH PDN_M9_PITCH PDN_M9_OFFSET PDN_M8_WIDTH PDN_M8_SPACING \
+                               PDN_M8_PITCH PDN_M8_OFFSET PDN_STACK_CUTS PDN_PIN_LAYER \
+                               PDN_LP_MACROS PDN_LP_NET PDN_LP_M8_WIDTH PDN_LP_STACKS
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
@@ -83,5 +101,11 @@ override settings_clock_tree = $(corners) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_R
 # The power check counts the extracted wire, which the checks of 1.x and 2.0
 # leave out of the timer.
 override POWER_RATIO_OPTIONS = --wire
+
+# The spare check in the level's own make, which knows the tree's buffers
+.PHONY: check-spares
+check-spares:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_spares.py --lef $(ALL_LEF) --design $(BUILD)/final.def --out $(CHECKS_DIR)/spares.txt
 
 .DEFAULT_GOAL := all

@@ -50,10 +50,7 @@ LP_CHECKS_DIR      = $(LP_BUILD)/checks
 LP_VIEWS_COPY      = views/2.1
 LP_LEF_REFERENCE   = views/2.0/$(DESIGN_NAME).lef
 
-.PHONY: lp-check-spares lp-lef-pins lp-views-commit
-lp-check-spares:
-	@mkdir -p $(LP_CHECKS_DIR)
-	$(spares_command) --design $(LP_BUILD)/final.def --out $(LP_CHECKS_DIR)/spares.txt
+.PHONY: lp-lef-pins lp-views-commit
 
 # The abstract must have the pins of 2.0, the M9 supply pins included.
 lp-lef-pins:
