@@ -41,6 +41,27 @@ falcon_foe_1250,setup_slack_ns,0.020048
 falcon_foe_1250,synth_cells,39159
 falcon_foe_1250,timed_endpoints,30626
 falcon_foe_1250,wire_length_um,243544
+falcon_foe_1250_lp,bench_acq_cycles,28718
+falcon_foe_1250_lp,bench_acq_end_ns,26032
+falcon_foe_1250_lp,bench_acq_start_ns,3057
+falcon_foe_1250_lp,bench_idle_end_ns,29247
+falcon_foe_1250_lp,bench_idle_start_ns,27407
+falcon_foe_1250_lp,bench_track_end_ns,32727
+falcon_foe_1250_lp,bench_track_latency_cycles,1057
+falcon_foe_1250_lp,bench_track_start_ns,31777
+falcon_foe_1250_lp,cell_area_um2,6967.13
+falcon_foe_1250_lp,core_area_um2,16264.6
+falcon_foe_1250_lp,die_area_um2,17407.6
+falcon_foe_1250_lp,excepted_endpoints,507
+falcon_foe_1250_lp,exceptions,9
+falcon_foe_1250_lp,hold_slack_ns,0.007165
+falcon_foe_1250_lp,max_delays_ns,2.8
+falcon_foe_1250_lp,period_ns,0.8
+falcon_foe_1250_lp,power_mw,41.2839
+falcon_foe_1250_lp,setup_slack_ns,0.019313
+falcon_foe_1250_lp,synth_cells,40927
+falcon_foe_1250_lp,timed_endpoints,29094
+falcon_foe_1250_lp,wire_length_um,253702
 falcon_foe_eco,bench_acq_cycles,28718
 falcon_foe_eco,bench_acq_end_ns,30653
 falcon_foe_eco,bench_acq_start_ns,3600
