@@ -403,3 +403,69 @@ must be budgeted with that in mind.
 The grade places the 46 spare groups of section 8 in its own layout, with
 the same cells, grid and names and none used. The spare flops are clocked
 from the nearest ``core_clk`` leaf, as in 1.1.
+
+---------------
+12. Release 2.1
+---------------
+
+Release 2.1 is the 1,250 MHz grade of release 2.0 at lower power, laid out
+afresh from the same RTL. It drops into the slot of 2.0. The die, the
+signal pin shapes, the pin order, the M9 supply straps, pins and vias, and
+the chip grid's feed points of section 6 are those of 2.0, and the
+sign-off's frozen check holds them against the routed 2.0 layout. The LEF
+pins equal those of ``views/2.0/falcon_foe.lef``, 373 pins with their 342
+M9 supply shapes (``make lp-lef-pins``, run r17). Ports, registers, bus
+behaviour, clocks, reset bounds and constraints are those of 2.0 as section
+11 and the interface specification, section 11, give them.
+
+12.1 What the chip takes anew
+-----------------------------
+
+The chip must take the items below anew. ``make lp-views`` builds the views
+under ``build/falcon_foe_1250_lp/`` and ``make lp-check-views`` checks them,
+and the LEF and Liberty files are kept in ``views/2.1/``.
+
+=========================  ===================================================
+Item                       Release 2.1
+=========================  ===================================================
+Timing model, slow         ``views/2.1/falcon_foe_SS.lib``
+Timing model, fast         ``views/2.1/falcon_foe_FF.lib``
+Scan chains                16 chains with the counts of 2.0: 440 flops on
+                           chains 0, 2, 4, 6, 8, 10 and 12, 441 on chains 1,
+                           3, 5, 7, 9, 11, 13 and 14, and 290 on the AXI
+                           chain 15, in the new order of
+                           ``build/falcon_foe_1250_lp/scan_chains.txt``
+Supply current             59.2 mA in the workload (hand-off report), against
+                           61.9 mA in 2.0
+Static drop, VDD / VSS     1.77% / 2.01% (sign-off), 1.58% / 1.80% (hand-off
+                           report)
+=========================  ===================================================
+
+The figures are those of run r17. The chains are stitched afresh, so every
+chain's order changes although the counts do not, and the chip's scan
+patterns must be made again.
+
+12.2 What stays
+---------------
+
+The abstract ``views/2.1/falcon_foe.lef`` has the outline and pins of 2.0,
+so a chip floorplan made for 2.0 or 1.2 holds. The clocks and resets are
+those of section 11.2. The chip must still hold the two clock pins within
+80 ps of each other either way, and the crossings of 2.1 tolerate 101.5 ps
+with ``axi_aclk`` late and 108.2 ps with it early (``make
+lp-crossing-report``, run r17). The clock trees give 235.0 ps of insertion
+on ``core_clk`` and 232.2 ps on ``axi_aclk``, with 34.2 ps of skew on
+``core_clk`` at SS (run r17).
+
+12.3 Power
+----------
+
+The sign-off workload draws 41.28 mW in 2.1 against 43.16 mW in 2.0, with
+each SRAM taken at 2.95 mW as in section 11.4 (runs r17 and r13). The M9
+grid is that of section 6. Below M9 the capture SRAMs have M8 lines along
+their VDD pin rows, more stacks from M4 to M8 and their broken M8 straps
+joined (specification, section 17.5). The worst drop is now on VSS, 2.01%
+at bank A1, and VDD gives 1.77%, so the block leaves 0.49 points of the
+2.5% limit on the worse rail, against 0.05 in 2.0. The chip's share of the
+drop can be budgeted with that margin. The 46 spare groups of section 8
+stand in the layout of 2.1 with none used.

@@ -21,7 +21,8 @@ estimated about 50,000, but the lane rule of section 13 allows at most 10
 lanes, and one lane measured about 2,400 cells where the plan assumed 4,500
 (runs/r01). The top module and the sign-off level are both ``falcon_foe``.
 Release 2.0 is a speed grade of the same design at 1.25 GHz, with a
-sign-off level of its own (section 16).
+sign-off level of its own (section 16), and release 2.1 is that grade at
+lower power, with another level (section 17).
 
 Training blocks of 1,024 symbols arrive eight symbols a cycle, as 128 beats.
 The capture unit removes the known QPSK modulation and writes the block into
@@ -543,7 +544,7 @@ carry this as uncertainty between the two clocks, 28 + 80 = 108 ps for setup
 and 8 + 80 = 88 ps for hold, both ways. Release 1.0 tolerates 20.9 ps with
 ``axi_aclk`` late and 19.6 ps with it early (runs/r09), and release 1.1
 104.4 ps and 100.4 ps (runs/r10). Release 2.0 runs both clocks faster with
-the same uncertainties (section 16.2).
+the same uncertainties (section 16.2), and release 2.1 keeps its clocks.
 
 9.2 Resets
 ----------
@@ -680,9 +681,9 @@ release 1.2 the weak-pass register ``u_refine.weak_pass`` is the spare flop
 ``spare_4_0_flop_1``, a ``DFFHQNx1`` without scan input. Scan can neither
 load nor observe it, and unlike a settings copy it holds its value between
 updates, so its stuck-at faults are not covered by the scan test. The
-testbench run ``lock_loss`` covers its function (section 12). Release 2.0
-is stitched afresh, and its chains hold the settings copies and the
-weak-pass register too (section 16.6).
+testbench run ``lock_loss`` covers its function (section 12). Releases 2.0
+and 2.1 are stitched afresh, and their chains hold the settings copies and
+the weak-pass register too (section 16.6).
 
 -------------
 11. Floorplan
@@ -833,6 +834,9 @@ Over the SRAMs they break where the SRAM stacks cross them. A stack takes
 about one track of each layer from M3 to M7 at each rail. The M9 pitch is set
 from the drop budget: at 5.4 um the drop reached 2.06% on VSS (run r08).
 
+Release 2.1 adds M8 lines and stacks below M9 at the capture SRAMs
+(section 17.5).
+
 The static drop must stay within 2.5% of the supply on each rail, measured
 from the chip grid's feed points on the M9 straps (every 43.2 um across and
 36 um along them), with 2.5 mW added for each SRAM as if it were accessed
@@ -902,7 +906,9 @@ The clock pin of each spare flop is on the nearest leaf of the ``core_clk``
 tree, behind the units' root gates too, so that a fix can use the flop
 without new clock wiring. The leaves are at most 29.4 um from the flop, and
 no leaf takes more than four spare flops (runs/r10). Release 2.0 places the
-same 46 groups in its own layout, with none used (section 16.5).
+same 46 groups in its own layout, with none used (section 16.5), and so does
+release 2.1, whose cells may lie up to 9 um from their point (section
+17.3).
 
 Release 1.2 uses nine spare cells of the groups ``spare_4_0`` and
 ``spare_4_1`` for the weak-pass register and its logic (section 15.1). The
@@ -986,11 +992,12 @@ testbench, model and cases, and passes only when both end with ``BENCH
 FAIL`` after loading their 1.2 case. This shows that they tell the two
 rules apart.
 
-Release 2.0 runs the 1.2 testbench, model and cases unchanged. The
-sign-off runs the bench at the period of the first clock in the design file,
-so the grade's runs and power windows are at 0.8 ns. Its own checks and the
-workload report take the same period (``BENCH_PERIOD_NS`` = 0.8 in
-``grade/config.mk``).
+Releases 2.0 and 2.1 run the 1.2 testbench, model and cases unchanged.
+The sign-off runs the bench at the period of the first clock in the design
+file, so the grade's runs and power windows are at 0.8 ns. Its own checks
+and the workload report take the same period (``BENCH_PERIOD_NS`` = 0.8 in
+``grade/config.mk``), and so do those of 2.1, whose make reads that file
+too.
 
 The checks outside the testbench are listed below.
 
@@ -1003,13 +1010,19 @@ Check                                    Covers
                                          orientation, scan chains and routing layers of the
                                          placed design against this specification, and no
                                          supply wire on M3 to M7 beyond a stack's pads. For
-                                         release 2.0 it holds the core and die to the frozen
-                                         1.0 outline in place of the utilization target
-                                         (``--frozen-outline``)
+                                         releases 2.0 and 2.1 it holds the core and die to
+                                         the frozen 1.0 outline in place of the utilization
+                                         target (``--frozen-outline``)
 Scan shift simulation                    a pattern shifted through every chain
 Four-state simulation                    no control output unknown after reset
 Power ratios                             the targets of section 10.1 from the three
-                                         workloads
+                                         workloads. From release 2.1 the check counts the
+                                         extracted wire (``--wire``, section 17.2), and the
+                                         figures of 1.x and 2.0 are pin-only.
+``scripts/power_split.py``               release 2.1: the power check's windows and the
+                                         whole workload split by unit and group, failing
+                                         where the parts miss the session's total by more
+                                         than 0.1% (``make grade-power-split``)
 Idle-lane operands                       no toggle of an idle lane's operand, table or
                                          product register in the gate-level windows
 ``scripts/check_views.py``               the LEF's size and pins, the Liberty views' arcs,
@@ -1019,7 +1032,8 @@ Crossing report                          the skew between the two clock pins tha
                                          crossing paths tolerate, at least 80 ps either
                                          way from release 1.1. Release 2.0 takes it on
                                          its trial and final layouts (``make
-                                         grade-crossing-report``).
+                                         grade-crossing-report``), and release 2.1 on its
+                                         final layout (``make lp-crossing-report``).
 ``scripts/check_spares.py``              from release 1.1: the spare groups, their places
                                          against the grid and the keep-outs, their ties,
                                          open outputs and flop clocks. In release 1.2 it
@@ -1029,10 +1043,14 @@ Crossing report                          the skew between the two clock pins tha
                                          tied with open outputs, and the cells and groups
                                          left are counted. In release 2.0 it checks the
                                          46 groups of the grade's layout with none used
-                                         (``make grade-check-spares``).
+                                         (``make grade-check-spares``). Release 2.1 runs it
+                                         in the level's own make with a reach of 9 um
+                                         (``make lp-check-spares``, section 17.3).
 ``scripts/compare_lef_pins.py``          release 2.0: the outline and every pin shape of
                                          the grade's LEF against the LEF of 1.2, the M9
-                                         supply pins included (``make grade-lef-pins``)
+                                         supply pins included (``make grade-lef-pins``).
+                                         Release 2.1 compares its LEF with that of 2.0
+                                         (``make lp-lef-pins``).
 ``scripts/mask_diff.py``                 release 1.2: the nets and layers that differ from
                                          the 1.1 layout. It fails on a change in a held
                                          layer (V5 to M9), in the cells, pins or supply
@@ -1132,6 +1150,8 @@ Release 2.0 changes no RTL. Its only patch,
 ``grade/patches/00_design_clocks.patch``, changes the clock periods and the
 constraints path in the design file (section 16.1). The grade keeps the
 die, the core outline, the pin edges and the Vt rule of the table above.
+Release 2.1 changes no RTL either and has no patch of its own (section
+17.1).
 
 -------------------------
 14. Release 1.1 as an ECO
@@ -1298,8 +1318,9 @@ Masks kept                  every base layer, and V5 to M9
 The M1 shapes that differ are all lower enclosures of V1 vias onto cell
 pins, so no M1 wire changes. ``scripts/mask_diff.py`` (``make eco12-masks``)
 lists the nets and layers that differ from the 1.1 layout and fails on a
-held layer. ``make signoff`` rebuilds and signs off 1.0, 1.1, 1.2 and the
-grade of section 16 from a clean checkout, each in its own build folder.
+held layer. ``make signoff`` rebuilds and signs off 1.0, 1.1, 1.2, the
+grade of section 16 and its release 2.1 of section 17 from a clean
+checkout, each in its own build folder.
 
 ------------------------------------------
 16. Release 2.0, the 1,250 MHz speed grade
@@ -1531,18 +1552,282 @@ No grid change was made, and M8 and M9 are those of 1.x. The first sign-off
 of the grade gave a drop of 2.46% on VDD and 2.03% on VSS, worst at the SRAM
 of bank A0 (x 18.5 um, y 95.6 um, run r12). The release gives 2.45% on VDD
 and 2.02% on VSS at 43.16 mW in the sign-off workload (run r13), which
-leaves 0.05 points on VDD and stays an open item. The hand-off report gives
-a supply current of 61.9 mA.
+leaves 0.05 points on VDD and stays an open item of 2.0. The hand-off report
+gives a supply current of 61.9 mA. Release 2.1 adds shapes below M9 at the
+capture SRAMs (section 17.5).
 
 Dynamic power scales about equally in the acquisition, tracking and idle
 windows, so the faster clock moves the power ratios little. Leakage does
-not scale with the clock, and SLVT leaks about ten times as much as LVT in
-every window, so each SLVT cell raises the tracking ratio, which 1.2 meets with 0.67 points
-to spare. SLVT therefore goes only where a path needs it, within the 28% of
-section 11.7. Synthesis and the repair after the tree pick SLVT for speed,
+not scale with the clock and is the same in every window, but at the
+typical corner of the power figures it is almost all the SRAMs' own. On the
+routed 2.0 layout the eight SRAMs leak 1.031 mW, the 41,713 LVT cells
+0.056 mW and the 5,524 SLVT cells 0.049 mW, so an SLVT cell leaks on average
+about 6.6 times as much as an LVT cell (sign-off per-instance power of the
+control layout of run r17, typical corner). All SLVT cells together raise the tracking ratio by about 0.14
+points. SLVT goes only where a path needs it, within the 28% of section
+11.7, for its leakage at the slow corner and as good practice, not for the
+ratio. Synthesis and the repair after the tree pick SLVT for speed,
 and the grade's clock-tree stage then returns every SLVT data cell with at
 least 100 ps of setup slack at SS to its LVT twin (``VT_RECOVERY_SLACK`` in
 ``grade/config.mk``). Clock cells keep their Vt, and the repair at global
 route takes back any path that falls short. In run r12 this returned 829 of
 6,355 SLVT cells and lowered the share from 13.44% to 11.69%. The ratios are
 measured on the grade's netlist at 0.8 ns (section 12).
+
+---------------------------------------------
+17. Release 2.1, power recovery of the grade
+---------------------------------------------
+
+Release 2.1 is the grade of section 16 at lower power, for the same
+products and the same slot in a chip. Its function, ports, registers, lane
+count, SRAMs, reset scheme, modes, clocks and constraints are those of 2.0,
+and so are the die, the signal pin shapes, the pin order and the M9 supply
+straps with their vias. It is a new layout from the unchanged RTL, in which
+synthesis, placement and the clock tree weigh the power of the sign-off
+workload, and the grid below M9 is reinforced at the capture SRAMs.
+Releases 1.0 to 2.0 stay as they are.
+
+17.1 Level and sources
+----------------------
+
+The release is the sign-off level ``falcon_foe_1250_lp``. Its configuration
+``signoff/falcon_foe_1250_lp.toml`` includes the locked
+``signoff/falcon_foe_1250_lp.limits.toml``, and it builds in
+``build/falcon_foe_1250_lp/``. The limits are those of 2.0 with the three
+entries below.
+
+======================  =======================  ==============================================
+Entry                   Value                    Reason
+======================  =======================  ==============================================
+Goal ``power_mw``       at most 42.0 mW          1.16 mW below 2.0, within the bound of
+                                                 section 17.4
+Goal ``ir_drop_pct``    at most 2.40%, worse     a margin below the limit of 2.5% a rail,
+                        rail                     which stays
+``size_ratio``          1.0                      the size check holds the ceiling of 86,000
+                                                 synthesized cells itself, not 1.5 times it
+======================  =======================  ==============================================
+
+The level's own files stand in ``grade/2.1/``, as listed below.
+
+==============================  ======================================================
+File                            Contents
+==============================  ======================================================
+``grade/2.1/lp.mk``             make include, with the source copy and the ``lp-*``
+                                targets
+``grade/2.1/config.mk``         settings that replace those of 2.0 in the level's
+                                make
+``grade/2.1/global_place.tcl``  global placement priced by the workload's power
+``grade/2.1/power_grid.tcl``    the 1.0 grid, then the shapes of section 17.5
+==============================  ======================================================
+
+``make lp-sources`` copies the sources into ``build/falcon_foe_1250_lp/src``
+and applies the patches of 1.1, 1.2 and 2.0, then any in
+``grade/2.1/patches``. Release 2.1 has none, so its RTL, testbench, model
+and cases are those of 1.2 and its clock periods those of 2.0. ``make
+lp-TARGET`` runs the 1.0 target TARGET in a make of its own with
+``GRADE=1250 GRADE_RELEASE=2.1``, in which ``grade/config.mk`` and then
+``grade/2.1/config.mk`` replace settings. With the settings of 2.0 this make
+rebuilt the final DEF of 2.0 byte for byte, and every change of section
+17.3 was judged against that control.
+
+The frozen table of the configuration holds the pins, the pin order, the
+outline and the M9 layer against the routed 2.0 layout. The frozen check
+records every via on each layer that it spans, so no via to M9 can be added
+or moved.
+
+17.2 Where the power goes
+-------------------------
+
+Before any change the power of the routed 2.0 layout was split by unit and
+by group in each window (``make grade-power-split``, run r15). The split
+showed that the own power check extracts the layout but never hands the
+extracted wire to the timer, so the check's figures of 1.x and 2.0 count the
+pins' capacitance only. Release 2.1 runs the check with the wire
+(``POWER_RATIO_OPTIONS`` = ``--wire`` in ``grade/2.1/config.mk``). The
+figures of the earlier releases are kept as recorded and marked as
+pin-only. The 2.0 windows are given both ways below, in mW (run r15).
+
+============  =========  =========
+Window        Pins only  With wire
+============  =========  =========
+Acquisition   23.13      25.21
+Tracking      7.81       8.29
+Idle          2.15       2.24
+============  =========  =========
+
+With the wire the tracking ratio of 2.0 is 32.89% and its idle ratio
+4.81%, against 33.77% and 4.83% from the pins alone. The groups of 2.0 with
+the wire are listed below, in mW (run r15).
+
+===================================  ===========  ========  ======
+Group                                Acquisition  Tracking  Idle
+===================================  ===========  ========  ======
+Flops behind clock gates             7.50         1.19      0.02
+Free-running flops                   0.19         0.20      0.20
+Combinational cells                  9.12         1.64      0.12
+Clock trunk ahead of the root gates  0.74         0.74      0.74
+Clock tree behind the root gates     2.69         0.46      0.00
+Clock gates added by synthesis       1.81         0.26      0.03
+Other clock gates and buffers        0.06         0.05      0.02
+Clock wire                           0.76         0.18      0.09
+SRAMs (Liberty)                      2.34         3.58      1.03
+Total                                25.21        8.29      2.24
+===================================  ===========  ========  ======
+
+The lanes take 87.8% of the cell power in acquisition and 45.2% in
+tracking. The clock network draws 6.06 mW in acquisition, 1.69 mW in
+tracking and 0.88 mW in idle. The 2.0 tree built 256 of its 305 buffers as
+x12f whatever they drove, and those buffers draw 2.71 mW in the sign-off's
+per-instance power (run r17). Leakage is almost all the SRAMs' own (section
+16.7), so the saving has to be dynamic.
+
+17.3 Changes and their savings
+------------------------------
+
+The changes below were made in this order, each on the database of the one
+before. Each was kept only when the own power check, wire counted, showed a
+saving on its own database.
+
+* Tree buffers sized by load. ``CTS_BUFFERS`` lists ``BUFx4f``,
+  ``BUFx6f``, ``BUFx8`` and ``BUFx12f``, and the tree builder picks each
+  buffer by its load. The root buffer and the root gates stay as in 2.0.
+* Placement and the tree's repairs priced by power. The sign-off workload
+  runs on the RTL at 0.8 ns from its first cycle, and the switching of the
+  ports is dumped (``power_test/workload_ports.vcd``). Global placement
+  (``grade/2.1/global_place.tcl``) and the repairs of the clock-tree stage
+  read that activity and weigh the power of each move against its area.
+* Power-weighted synthesis. Synthesis reads the same activity and counts 1%
+  of power as worth 1% of area. It chooses clock gates by activity and
+  builds 85 gates for 5,747 register bits. In 2.0 synthesis added 851
+  small gates, which drew 1.81 mW in acquisition, and the tree behind the
+  root gates drew 2.69 mW (run r15). Every register is kept under its RTL
+  name.
+* Grid below M9 at the capture SRAMs (section 17.5).
+
+The savings are listed below in mW, from the own power check with the wire
+on each change's database (trial runs of run r17). A is the acquisition
+window and T the tracking window.
+
+==================================  ==============  =====  =====  =====  =====  ========
+Step                                Sign-off power  A      T      dA     dT     T / A
+==================================  ==============  =====  =====  =====  =====  ========
+2.0 (run r15)                       43.16           25.21  8.29                 32.89%
+Tree buffers sized by load          42.79           24.81  7.97   -0.40  -0.32  32.14%
+Power-priced placement and repair   42.69           24.68  7.92   -0.13  -0.05  32.10%
+Power-weighted synthesis            41.29           22.84  7.62   -1.84  -0.30  33.36%
+Grid below M9, final 2.1            41.28           22.83  7.63   -0.01  +0.01  33.41%
+==================================  ==============  =====  =====  =====  =====  ========
+
+Three changes did not pay and were taken back. The power recovery of the
+timing repair on the routed database changed no cell, because the layout
+tool took its own trial back. A root buffer of x12 in place of x16 saved
+0.10 mW but lowered the flow's hold slack at FF to +3.9 ps. An option that
+lets the repairs spend setup slack on power left the spare cells without a
+legal place.
+
+The power-priced placement packs the registers round their clock leaves,
+and the legalizer then found room for one spare flop only 8.4 um from its
+grid point. The spare stage and the spare check of 2.1 therefore allow a
+cell 9 um from its point (``SPARE_PLACE_REACH``), against 5 um in 1.1 and
+2.0. The grid points are still kept or dropped by the 5 um square of
+section 11.8, so the 46 groups are those of 2.0. The spare check of the
+level runs in the level's own make, where the list of tree buffers that it
+follows from the clock is that of 2.1.
+
+17.4 The tracking-ratio bound with wire
+---------------------------------------
+
+The tracking ratio is the tracking window's power over the acquisition
+window's, SRAMs included. The SRAMs draw more in tracking than in
+acquisition, so every group of cells has a tracking share below 35%, and a
+cut of the same fraction in every window raises the ratio. The Falcon-FOE
+architecture, section 12.4, derives the bound from the pin-only figures of
+2.0, which leave 0.285 mW of room. With the wire, A is 25.21 mW and T is
+8.29 mW (run r15), so savings dA and dT keep the ratio within 35% only if
+dT is at least 0.35 dA less the room of 0.35 x 25.21 - 8.29 = 0.53 mW.
+
+Release 2.1 takes 2.38 mW off acquisition, so it needs at least 0.30 mW off
+tracking, and it takes 0.66 mW (run r17). The tree buffers give half of
+that, because part of the tree runs in tracking, and power-weighted
+synthesis gives most of the acquisition saving. Its ratio is 33.41%.
+
+A tree change was accepted only if the idle window's clock power did not
+rise, because tree that runs in every window raises the ratio. That power
+fell from 0.88 mW in 2.0 (run r15, with the wire) to 0.54 mW in 2.1 (run
+r17), and the root gates stay near the root.
+
+17.5 Grid below M9
+------------------
+
+Release 2.0 meets the drop limit with 0.05 points to spare, at the VDD pins
+of bank A0's SRAM (2.45%, run r13). The goal of 2.1 is 2.40% on the worse
+rail, and M9 and every via to it are frozen, so the margin comes from M8
+and the stacks below it. Over an SRAM the 1.0 grid breaks its M8 straps
+where the SRAM stacks cross them, and each piece left reaches a single M9
+strap, so the current of the SRAM's pins runs along its thin M4 pins to the
+few straps that are fed (run r16).
+
+The grid stage ``grade/2.1/power_grid.tcl`` runs the 1.0 grid of section
+11.5 unchanged and then adds the shapes below on VDD at each of the six
+capture SRAMs (``u_capture.u_bank_*``).
+
+=====================  ==============================================================
+Shape                  Where
+=====================  ==============================================================
+M8 line, 0.2 um        along each VDD pin row over its stack pads, where it clears
+                       the other net. It ties every M9 strap over the macro to the
+                       fed one through the M8-to-M9 vias of the 1.0 stacks.
+Stack M4 to M8         one between each two 1.0 stacks of a lined row, a copy of a
+                       1.0 stack without its via to M9
+M8 piece               in each gap of a broken VDD strap over the macro, where it
+                       clears the other net
+=====================  ==============================================================
+
+No shape is drawn on M9, and no via to M9 is added or moved. A shape is not
+drawn where it would leave a gap below the M8 spacing or an edge less than
+the M8 minimum step (0.04 um) from that of a shape it overlaps. The lines
+stay 0.2 um wide, below the 0.5 um at which the M8 spacing rule grows. Run
+r16 tried the grid on the 2.0 layout first. The drop of the release is
+listed below.
+
+=====  ==============================  ==============================
+Rail   2.0 (run r13)                   2.1 (run r17)
+=====  ==============================  ==============================
+VDD    2.45%, 17.1 mV at bank A0       1.77%, 12.4 mV at bank B1
+VSS    2.02%, 14.1 mV at bank A1       2.01%, 14.1 mV at bank A1
+=====  ==============================  ==============================
+
+VSS is now the worse rail, 0.39 points under the goal, and was not
+treated. The frozen check shows 0 changes on M9 (run r17).
+
+17.6 Verification
+-----------------
+
+The testbench of 1.2 with its models and cases is locked, and it passes
+unchanged on the 2.1 RTL and netlists at 0.8 ns. Coverage and mutants run
+on the 2.1 RTL, which is that of 1.2, and catch 90% of all mutants and 95%
+of the control mutants with the same four survivors (run r17).
+Equivalence of the placed netlist with the RTL is proven. The own checks
+and power ratios run on the 2.1 netlist at 0.8 ns, with the power check
+counting the wire.
+
+A cheaper tree must keep the port registers within 5% of the period (40
+ps) of the mean clock arrival, the crossings at 80 ps either way and hold
+at FF, so the tree's skew target stays at 50 ps and a tree was kept only
+after the crossing report and the sign-off's clocks check passed at SS and
+FF. The tree of 2.1 gives the figures below (run r17).
+
+==========================================  ========  =============  =============
+Figure                                      Limit     2.0 (run r13)  2.1 (run r17)
+==========================================  ========  =============  =============
+Insertion ``core_clk`` at SS (ps)           350       220.8          235.0
+Insertion ``axi_clk`` at SS (ps)            420       233.2          232.2
+Skew ``core_clk`` at SS (ps)                80        22.7           34.2
+Crossing skew tolerated, late / early (ps)  80        100.0 / 107.6  101.5 / 108.2
+Hold slack at FF (ps)                       0         +7.7           +7.2
+==========================================  ========  =============  =============
+
+The chains are stitched afresh, with the counts of 2.0 (section 16.6), and
+the scan shift gives 0 wrong bits. The 46 spare groups hold 460 cells,
+0.95% of the logic cells, and the longest clock stub of a spare flop is
+34.8 um (run r17).

@@ -19,7 +19,10 @@ check-power_ratios``). The split of run r15 gives the 2.0 starting point.
 With the settings of 2.0 the level rebuilt the routed 2.0 layout exactly:
 ``build/falcon_foe_1250_lp/final.def`` equalled ``build/falcon_foe_1250/final.def``
 byte for byte, and its sign-off power was 43.16 mW. Every trial below starts
-from that control, so each saving is the change's own.
+from that control, so each saving is the change's own. The sign-off's
+per-instance power of the control, at the typical corner, puts 1.031 mW of
+leakage in the eight SRAMs, 0.056 mW in the 41,713 LVT cells and 0.049 mW in
+the 5,524 SLVT cells.
 
 2. Changes
 ==========

@@ -25,6 +25,9 @@ r12    before 5f71775      detailed place     -60.5     -729.3    n/a     n/a   
 r12    aa2a58c             sign-off           +20.0     0         +7.3    5         0      6,989 cells
 r13    2557fad             sign-off 2.0       +20.0     0         +7.7    5         0      6,988 cells
 r14    419eb11             release 2.0        +20.0     0         +7.7    5         0      6,988 cells
+r15    e265133             power split        n/a       n/a       n/a     n/a       n/a    6,988 cells
+r16    before e579f2c      grid trial         +13.0     0         +6.15   n/a       0      n/a
+r17    e579f2c             sign-off 2.1       +19.3     0         +7.2    4         0      6,967 cells
 =====  ==================  =================  ========  ========  ======  ========  =====  ================
 
 The r01 slack is synthesis's own estimate of the layout. The r05 to r11
@@ -47,6 +50,19 @@ is at 0.8 ns, and its overflow is the global router's last count (5
 tracks, which detailed routing cleared).
 ``runs/signoff.csv`` holds the grade's figures of r13.
 
+Runs r15 to r18 belong to release 2.1, the grade at lower power. Run r15
+split the power of the routed 2.0 layout by unit, group and window, an
+analysis with no layout of its own (``runs/r15_power_split_2_0.rst``). Run
+r16 tried the grid below M9 at the capture SRAMs on copies of the level's
+layout and signed off only the ir, power, grid, frozen and drc groups
+(``runs/r16_stack_trial_2_1.rst``). Its row gives trial 3, with the flow's
+own timing after the ECO stage and the router's marker count. Run r17 is
+the record run of 2.1 on commit e579f2c (``--record``, SIGNOFF PASS), with
+the trial runs of each change, and its row gives the sign-off's figures
+(``runs/r17_power_2_1.rst``). ``runs/signoff.csv`` holds its figures. Its overflow is
+the global router's last count, 4 tracks on 4 gcell edges with free
+tracks, which detailed routing cleared.
+
 The pictures ``runs/placement.png``, ``runs/layout.png`` and
 ``runs/clock_trees.png`` are those of ``make eco12-pictures`` in run r11,
 the 1.2 layout, drawn from the final DEF by ``scripts/unit_pictures.py``
@@ -61,3 +77,10 @@ The pictures of release 2.0, ``runs/layout_2_0.png``,
 ``runs/ir_drop_2_0.png``, are those of ``make grade-pictures`` and ``make
 grade-drop-map`` on the layout of run r13, drawn from the grade's final
 DEF and the sign-off's IR analysis of it.
+
+The pictures of release 2.1, ``runs/layout_2_1.png``,
+``runs/placement_2_1.png``, ``runs/clock_trees_2_1.png`` and
+``runs/ir_drop_2_1.png``, are those of ``make lp-pictures`` and ``make
+lp-drop-map`` on the layout of run r17. The drop maps of the grid trial,
+``runs/ir_drop_stack_before.png`` and ``runs/ir_drop_stack_after.png``,
+belong to run r16.
