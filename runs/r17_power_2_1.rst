@@ -62,7 +62,10 @@ margin; with the power price set it changed nothing. A ``BUFx12f`` root
 buffer in place of ``BUFx16f`` (trial t6) saved 0.10 mW but left the flow's
 hold at FF at +3.9 ps. The repair's option to give spare slack to power
 (trial t5) packed the cells so that the spare groups could no longer be
-placed. The spare placement of the final settings also needed a wider reach
+placed. The repair margins stay those of 2.0 (setup 0 ps, hold 10 ps). Sign-off hold
+is +7.2 ps at FF, 1.0 ps under the flow's own, so the hold margin has no
+room to give, and the 5,587 hold buffers of the final layout draw only
+0.19 mW. The spare placement of the final settings also needed a wider reach
 (9 um, one flop 8.4 um from its grid point), written in
 ``grade/2.1/config.mk``.
 
