@@ -38,7 +38,7 @@ SIGNOFF                    = signoff/$(DESIGN_NAME).toml
 
 .PHONY: all synth floorplan place ci ci-function ci-place ci-eco-function ci-eco12-function ci-equivalence ci-early ci-check-floorplan \
         ci-grade-function ci-grade-place ci-grade-equivalence ci-grade-early \
-        ci-lp-function ci-lp-place ci-lp-equivalence ci-lp-early equivalence early check-floorplan lanes units clean FORCE
+        ci-lp-function ci-lp-place ci-lp-equivalence ci-lp-early equivalence equivalence-final early check-floorplan lanes units clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -98,6 +98,11 @@ place: $(BUILD)/detail_place.odb
 # ------------------------------------------------------------------------------
 
 equivalence: $(BUILD)/detail_place.v
+	$(call run_equivalence,$<)
+
+# The routed netlist against the RTL. The sign-off's own comparison of the
+# two rests some of its compare points on random cycles, not on a proof.
+equivalence-final: $(BUILD)/final.v
 	$(call run_equivalence,$<)
 
 early: $(BUILD)/detail_place.def
