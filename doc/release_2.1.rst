@@ -13,7 +13,10 @@ Falcon-FOE release 2.1
 ----------
 
 Release 2.1 is the 1,250 MHz grade of release 2.0 at lower power, for the
-same products and the same slot in a chip. Its function, ports, registers,
+same products and the same slot in a chip. It was signed off in the release
+run r18 on commit bf2ef01 (``runs/r18_release_2_1.rst``): ``make signoff``
+from a clean checkout signed off 1.0, 1.1, 1.2, 2.0 and 2.1, and ``signoff
+run signoff/falcon_foe_1250_lp.toml --release`` gave SIGNOFF PASS. Its function, ports, registers,
 clocks, constraints, modes and cycle counts are those of 2.0, and so are
 the die, the signal pin shapes, the pin order and the M9 supply straps. It
 is a new layout from the unchanged RTL, and its sign-off level is
@@ -195,6 +198,10 @@ tracks, and detailed routing left 0 violations (run r17).
 
 The items below are open in release 2.1.
 
+* The sign-off's comparison of RTL and routed netlist rests 981 of its
+  21,344 compare points on random cycles. ``make lp-equivalence-final``
+  proved the routed netlist of 2.1 against the RTL, with scan held off, in
+  run r18.
 * The hold margin is thin, +7.2 ps at FF in run r17.
 * VSS is now the worse rail, at 2.01% (bank A1), 0.39 points under the
   goal. The grid change treated VDD only.

@@ -28,6 +28,7 @@ r14    419eb11             release 2.0        +20.0     0         +7.7    5     
 r15    e265133             power split        n/a       n/a       n/a     n/a       n/a    6,988 cells
 r16    before e579f2c      grid trial         +13.0     0         +6.15   n/a       0      n/a
 r17    e579f2c             sign-off 2.1       +19.3     0         +7.2    4         0      6,967 cells
+r18    bf2ef01             release 2.1        +19.3     0         +7.2    4         0      6,967 cells
 =====  ==================  =================  ========  ========  ======  ========  =====  ================
 
 The r01 slack is synthesis's own estimate of the layout. The r05 to r11
@@ -62,6 +63,11 @@ the trial runs of each change, and its row gives the sign-off's figures
 (``runs/r17_power_2_1.rst``). ``runs/signoff.csv`` holds its figures. Its overflow is
 the global router's last count, 4 tracks on 4 gcell edges with free
 tracks, which detailed routing cleared.
+Run r18 is the release run of 2.1 on commit bf2ef01: ``make signoff``
+from a clean clone rebuilt 1.0, 1.1, 1.2, 2.0 and 2.1 and signed off all
+five with the figures of their record runs, and the release run of 2.1 gave
+SIGNOFF PASS (``runs/r18_release_2_1.rst``, ``runs/r18_signoff_excerpt.txt``).
+Its row repeats the overflow of r17, whose layout it rebuilt.
 
 The pictures ``runs/placement.png``, ``runs/layout.png`` and
 ``runs/clock_trees.png`` are those of ``make eco12-pictures`` in run r11,
