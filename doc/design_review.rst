@@ -464,3 +464,11 @@ not raised. They are kept in the form of section 2.
 |         | point, beyond the 5 um reach of 1.1  |          | 46 groups stay those of 2.0.        |                                  |
 |         | and 2.0, so the spare stage stopped. |          |                                     |                                  |
 +---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+| V-14    | The sign-off's rtl check passes but  | medium   | make equivalence-final proves the   | make lp-equivalence-final,       |
+|         | rests 925 to 983 of its compare      |          | routed netlist against the RTL with | grade-equivalence-final and      |
+|         | points (the lanes' cosine product    |          | scan held off. A copy of the 2.1    | equivalence-final on the build   |
+|         | registers) on 20,000 random cycles,  |          | netlist with one OR gate made an    | of run r18 (proved); the changed |
+|         | not on a proof, in every level. The  |          | AND gate failed it. The 1.1 and 1.2 | copy (failed)                    |
+|         | own proof covered the placed netlist |          | netlists were not proved this way.  |                                  |
+|         | only.                                |          |                                     |                                  |
++---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
