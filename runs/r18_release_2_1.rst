@@ -54,7 +54,7 @@ M9 against the routed 2.0 layout, and the goals check passed both goals:
 
 CI (``.ci/run``) on a clean clone of bf2ef01 with an empty HOME printed
 "15 passed, 0 failed" in 815 seconds. It ran beside the first builds of
-this run, so the machine was shared.
+this run, on the same cores.
 
 2. Figures
 ==========
