@@ -6,10 +6,12 @@
 # Read only by the level's own make (GRADE_RELEASE=2.1), after grade/config.mk.
 # Each setting here replaces that of 2.0; the rest holds as it is.
 
-# A trial may run in another folder (LP_BUILD_DIR) on the same sources.
+# A trial may run in another folder (LP_BUILD_DIR) on the same sources. A
+# level that starts from these settings names its own folders first.
 LP_BUILD_DIR               ?= build/$(DESIGN_NAME)_1250_lp
+LP_SRC_DIR                 ?= build/$(DESIGN_NAME)_1250_lp/src
 override BUILD              = $(LP_BUILD_DIR)
-override GRADE_SRC          = build/$(DESIGN_NAME)_1250_lp/src
+override GRADE_SRC          = $(LP_SRC_DIR)
 override SIGNOFF            = signoff/$(DESIGN_NAME)_1250_lp.toml
 override SIGNOFF_RESULTS    = build/signoff/$(DESIGN_NAME)_1250_lp
 
