@@ -12,6 +12,10 @@ endif
 ifeq ($(GRADE_RELEASE),2.1)
 include grade/2.1/config.mk
 endif
+# Release 3.0 reads those of 2.1 in its own folders, then its own.
+ifeq ($(GRADE_RELEASE),3.0)
+include grade/3.0/config.mk
+endif
 include tools/tools.mk
 
 SHELL        = /bin/bash
@@ -38,7 +42,8 @@ SIGNOFF                    = signoff/$(DESIGN_NAME).toml
 
 .PHONY: all synth floorplan place ci ci-function ci-place ci-eco-function ci-eco12-function ci-equivalence ci-early ci-check-floorplan \
         ci-grade-function ci-grade-place ci-grade-equivalence ci-grade-early \
-        ci-lp-function ci-lp-place ci-lp-equivalence ci-lp-early equivalence equivalence-final early check-floorplan lanes units clean FORCE
+        ci-lp-function ci-lp-place ci-lp-equivalence ci-lp-early \
+        ci-wide-function ci-wide-place ci-wide-equivalence ci-wide-early ci-wide-check-floorplan equivalence equivalence-final early check-floorplan lanes units clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -118,6 +123,16 @@ unit-slacks: $(BUILD)/$(UNIT_STAGE).odb
 	    { tail -20 $(LOG_DIR)/units_$(UNIT_STAGE).log; exit 1; }
 	@cat $(BUILD)/reports/units_$(UNIT_STAGE).txt
 
+# The named path groups of a trial layout: bank read, broadcast, estimate
+# outputs and crossings, slow corner
+.PHONY: trial-paths
+trial-paths: $(BUILD)/$(UNIT_STAGE).odb
+	@mkdir -p $(BUILD)/reports $(LOG_DIR)
+	UNIT_STAGE=$(UNIT_STAGE) PATHS_REPORT=$(BUILD)/reports/paths_$(UNIT_STAGE).txt CORNERS=SS \
+	    $(LAYOUT) -exit scripts/trial_paths.tcl > $(LOG_DIR)/paths_$(UNIT_STAGE).log 2>&1 || \
+	    { tail -20 $(LOG_DIR)/paths_$(UNIT_STAGE).log; exit 1; }
+	@cat $(BUILD)/reports/paths_$(UNIT_STAGE).txt
+
 check_floorplan_command = python3 scripts/check_floorplan.py --config flow/config.mk \
     --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --floorplan $(BUILD)/floorplan.def --chains $(BUILD)/scan_chains.txt
 
@@ -127,7 +142,8 @@ check-floorplan: $(BUILD)/floorplan.def $(BUILD)/detail_place.def
 # Every step runs, and the target fails if any of them did.
 CI_STEPS = function eco-function eco12-function place equivalence early check-floorplan \
            grade-function grade-place grade-equivalence grade-early \
-           lp-function lp-place lp-equivalence lp-early
+           lp-function lp-place lp-equivalence lp-early \
+           wide-function wide-place wide-equivalence wide-early wide-check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -166,6 +182,16 @@ ci-lp-function: lp-sources
 ci-lp-place: lp-place
 ci-lp-equivalence: lp-equivalence
 ci-lp-early: lp-early
+
+# Release 3.0: its lock and design, and its sources shown equal to those of
+# 2.1 in place of a second run of the same bench; then the same steps
+ci-wide-function: wide-same-sources
+	signoff run $(WIDE_SIGNOFF) -j $(NUM_CORES) --only lock,design --out build/ci/wide_function
+
+ci-wide-place: wide-place
+ci-wide-equivalence: wide-equivalence
+ci-wide-early: wide-early
+ci-wide-check-floorplan: wide-check-floorplan
 
 ci-place: place
 ci-equivalence: equivalence
@@ -209,4 +235,5 @@ include eco/eco.mk
 include eco/1.2/eco.mk
 include grade/grade.mk
 include grade/2.1/lp.mk
+include grade/3.0/wide.mk
 endif

@@ -182,17 +182,19 @@ checks-selftest: $(CELL_MODELS)
 # ------------------------------------------------------------------------------
 
 # Every stage is rebuilt from the sources, release 1.0 first, then the 1.1
-# ECO on its database, the 1.2 ECO on that of 1.1, and the 1,250 MHz grade
-# and its low-power release from their own RTL. The sign-off command and the
-# own checks run for all five, and the target fails if any of them did.
+# ECO on its database, the 1.2 ECO on that of 1.1, and the 1,250 MHz grade,
+# its low-power release and the 2:1 outline of 3.0 from their own RTL. The
+# sign-off command and the own checks run for all six, and the target fails
+# if any of them did.
 signoff:
 	$(MAKE) clean
-	rm -rf $(ECO_BUILD) $(ECO12_BUILD) $(GRADE_BUILD) $(LP_BUILD)
+	rm -rf $(ECO_BUILD) $(ECO12_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(WIDE_BUILD)
 	$(MAKE) final gds views
 	$(MAKE) eco eco-views
 	$(MAKE) eco12 eco12-views
 	$(MAKE) grade-final grade-views
 	$(MAKE) lp-final lp-views
+	$(MAKE) wide-final wide-views
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) checks || status=1; \
@@ -209,4 +211,7 @@ signoff:
 	signoff run $(LP_SIGNOFF) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) -k lp-checks lp-check-spares lp-clock-report lp-crossing-report lp-check-floorplan \
 	    lp-check-views lp-lef-pins lp-pictures lp-drop-map || status=1; \
+	signoff run $(WIDE_SIGNOFF) $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) -k wide-checks wide-check-spares wide-clock-report wide-crossing-report wide-check-floorplan \
+	    wide-outline-selftest wide-check-views wide-pictures wide-drop-map wide-equivalence-final || status=1; \
 	exit $$status

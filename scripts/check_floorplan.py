@@ -18,6 +18,8 @@ UTILIZATION_PCT = 54.0
 UTILIZATION_TOLERANCE = 0.5
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
+SITE_WIDTH = 0.054
+SITE_TOLERANCE = None
 CAPTURE_WIDTH = 73.0
 WEST_CHANNEL = 8.0
 BANK_CHANNEL = 24.0
@@ -64,7 +66,7 @@ def read_settings(path):
     text = open(path).read().replace("\\\n", " ")
     settings = {}
     for line in text.splitlines():
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
+        match = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
     return settings
@@ -246,10 +248,10 @@ def core_box(design):
 
 
 def check_settings(settings):
-    if float(settings.get("CORE_UTILIZATION", 0)) != UTILIZATION_PCT:
+    if abs(float(settings.get("CORE_UTILIZATION", 0)) - UTILIZATION_PCT) > 0.001:
         fault(f"settings: CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}, the target is {UTILIZATION_PCT}")
     if abs(float(settings.get("CORE_ASPECT_RATIO", 0)) - 1 / ASPECT) > 0.001:
-        fault(f"settings: CORE_ASPECT_RATIO is {settings.get('CORE_ASPECT_RATIO')}, a 3:2 core needs {1 / ASPECT:.4f}")
+        fault(f"settings: CORE_ASPECT_RATIO is {settings.get('CORE_ASPECT_RATIO')}, a {ASPECT:g}:1 core needs {1 / ASPECT:.4f}")
     if settings.get("MAX_ROUTING_LAYER") != SIGNAL_TOP:
         fault(f"settings: MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, signals end on {SIGNAL_TOP}")
     if layer_number(settings.get("MIN_ROUTING_LAYER", "M0")) < 1:
@@ -259,7 +261,7 @@ def check_settings(settings):
     if int(settings.get("SCAN_CHAINS", 0)) != CHAINS:
         fault(f"settings: SCAN_CHAINS is {settings.get('SCAN_CHAINS')}, the target is {CHAINS}")
     if float(settings.get("WEST_CHANNEL", 0)) < WEST_CHANNEL or abs(float(settings.get("BANK_CHANNEL", 0)) - BANK_CHANNEL) > CHANNEL_TOLERANCE:
-        fault("settings: the capture channels differ from 8 um west and 16 um between the banks")
+        fault(f"settings: the capture channels differ from {WEST_CHANNEL:g} um west and {BANK_CHANNEL:g} um between the banks")
     halo = [float(value) for value in settings.get("MACRO_PLACE_HALO", "0 0").split()]
     if min(halo) < HALO or float(settings.get("MACRO_ROWS_HALO_X", 0)) < HALO or float(settings.get("MACRO_ROWS_HALO_Y", 0)) < HALO:
         fault(f"settings: macro halos under {HALO} um")
@@ -285,8 +287,12 @@ def check_outline(design, lefs, stage, frozen=None):
     x_min, y_min, x_max, y_max = core_box(design)
     width, height = x_max - x_min, y_max - y_min
     aspect = width / height
-    if abs(aspect / ASPECT - 1) > ASPECT_TOLERANCE:
-        fault(f"{stage}: core {width:.2f} x {height:.2f} um has an aspect of {aspect:.3f}, not 3:2")
+    if SITE_TOLERANCE is not None:
+        wrong_aspect = abs(width - ASPECT * height) > SITE_TOLERANCE + 0.0005
+    else:
+        wrong_aspect = abs(aspect / ASPECT - 1) > ASPECT_TOLERANCE
+    if wrong_aspect:
+        fault(f"{stage}: core {width:.2f} x {height:.2f} um has an aspect of {aspect:.3f}, not {ASPECT:g}")
     else:
         passed(f"{stage}: core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
     # A drop-in keeps the outline of the release it replaces, whatever its
@@ -305,7 +311,8 @@ def check_outline(design, lefs, stage, frozen=None):
         used = area_of(design, lefs, {"core", "block"})
         utilization = 100 * used / (width * height)
         if abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE:
-            fault(f"floorplan: utilization {utilization:.2f}% of cells and SRAMs, the target is {UTILIZATION_PCT}%")
+            fault(f"floorplan: utilization {utilization:.2f}% of cells and SRAMs, the target is {UTILIZATION_PCT}% "
+                  f"within {UTILIZATION_TOLERANCE} points")
         else:
             passed(f"floorplan: utilization {utilization:.2f}% of cells and SRAMs")
 
@@ -377,7 +384,7 @@ def check_macros(design, lefs, settings, stage):
     if capture_east - x_min > CAPTURE_WIDTH:
         fault(f"{stage}: capture SRAMs reach {capture_east - x_min:.2f} um from the west edge, past {CAPTURE_WIDTH} um")
     for name, box, _, _ in bank_a + bank_b:
-        if box[1] < (y_min + y_max) / 2 - 0.01 - 21.6:
+        if box[1] < min((y_min + y_max) / 2 - 21.6, y_max - MACRO_COLUMN - 3.0) - 0.01:
             fault(f"{stage}: bank SRAM {name} lies out of the north of the capture region")
     for bank in (bank_a, bank_b):
         if max(box[3] for _, box, _, _ in bank) < y_max - 1.0:
@@ -600,9 +607,32 @@ def main():
     parser.add_argument("--chains")
     parser.add_argument("--frozen-outline", help="DEF whose core and die the floorplan must keep, in place of "
                         "the utilization target")
+    parser.add_argument("--settings", help="make file whose settings replace those of --config")
+    parser.add_argument("--aspect", type=float, help="core width over height, in place of 3:2")
+    parser.add_argument("--aspect-sites", type=float, help="allowed error of the core width, in sites of 0.054 um")
+    parser.add_argument("--utilization", type=float, help="fill of cells and SRAMs, percent, in place of 54")
+    parser.add_argument("--utilization-tolerance", type=float, help="allowed error of the fill, points")
+    parser.add_argument("--bank-channel", type=float, help="channel between the bank columns, um, in place of 24")
+    parser.add_argument("--capture-width", type=float, help="capture region, um, in place of 73")
     arguments = parser.parse_args()
 
+    global ASPECT, SITE_TOLERANCE, UTILIZATION_PCT, UTILIZATION_TOLERANCE, BANK_CHANNEL, CAPTURE_WIDTH
+    if arguments.aspect is not None:
+        ASPECT = arguments.aspect
+    if arguments.aspect_sites is not None:
+        SITE_TOLERANCE = arguments.aspect_sites * SITE_WIDTH
+    if arguments.utilization is not None:
+        UTILIZATION_PCT = arguments.utilization
+    if arguments.utilization_tolerance is not None:
+        UTILIZATION_TOLERANCE = arguments.utilization_tolerance
+    if arguments.bank_channel is not None:
+        BANK_CHANNEL = arguments.bank_channel
+    if arguments.capture_width is not None:
+        CAPTURE_WIDTH = arguments.capture_width
+
     settings = read_settings(arguments.config)
+    if arguments.settings:
+        settings.update(read_settings(arguments.settings))
     lefs = read_lefs(arguments.lef)
     check_settings(settings)
 
