@@ -62,6 +62,27 @@ falcon_foe_1250_lp,setup_slack_ns,0.019313
 falcon_foe_1250_lp,synth_cells,40927
 falcon_foe_1250_lp,timed_endpoints,29094
 falcon_foe_1250_lp,wire_length_um,253702
+falcon_foe_1250_wide,bench_acq_cycles,28718
+falcon_foe_1250_wide,bench_acq_end_ns,26032
+falcon_foe_1250_wide,bench_acq_start_ns,3057
+falcon_foe_1250_wide,bench_idle_end_ns,29247
+falcon_foe_1250_wide,bench_idle_start_ns,27407
+falcon_foe_1250_wide,bench_track_end_ns,32727
+falcon_foe_1250_wide,bench_track_latency_cycles,1057
+falcon_foe_1250_wide,bench_track_start_ns,31777
+falcon_foe_1250_wide,cell_area_um2,6954.19
+falcon_foe_1250_wide,core_area_um2,16167.6
+falcon_foe_1250_wide,die_area_um2,17351.5
+falcon_foe_1250_wide,excepted_endpoints,507
+falcon_foe_1250_wide,exceptions,9
+falcon_foe_1250_wide,hold_slack_ns,0.004337
+falcon_foe_1250_wide,max_delays_ns,2.8
+falcon_foe_1250_wide,period_ns,0.8
+falcon_foe_1250_wide,power_mw,41.2891
+falcon_foe_1250_wide,setup_slack_ns,0.023058
+falcon_foe_1250_wide,synth_cells,40927
+falcon_foe_1250_wide,timed_endpoints,29094
+falcon_foe_1250_wide,wire_length_um,260465
 falcon_foe_eco,bench_acq_cycles,28718
 falcon_foe_eco,bench_acq_end_ns,30653
 falcon_foe_eco,bench_acq_start_ns,3600
