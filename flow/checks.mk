@@ -213,5 +213,5 @@ signoff:
 	    lp-check-views lp-lef-pins lp-pictures lp-drop-map || status=1; \
 	signoff run $(WIDE_SIGNOFF) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) -k wide-checks wide-check-spares wide-clock-report wide-crossing-report wide-check-floorplan \
-	    wide-outline-selftest wide-check-views wide-pictures wide-drop-map wide-equivalence-final || status=1; \
+	    wide-outline-selftest wide-check-views wide-pictures wide-drop-map wide-equivalence-final wide-drc-cuts || status=1; \
 	exit $$status

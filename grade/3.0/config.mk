@@ -95,3 +95,15 @@ outline-selftest:
 	@grep "^FAIL floorplan: core .* has an aspect of" $(CHECKS_DIR)/outline_selftest/check.log || \
 	    { echo "selftest: the floorplan check failed for another reason"; tail -5 $(CHECKS_DIR)/outline_selftest/check.log; exit 1; }
 	@echo "selftest: the floorplan check failed on a core that is not 2:1"
+
+# The sign-off's DRC windows are drawn at random and have never covered the
+# bank columns, so its deck runs again on cuts around both bank columns and
+# the metric SRAM, after the sign-off.
+DRC_CUTS = bank_a:0,22.5,31,94.23 bank_b:62,22.5,87,94.23 metric:160,0,184.14,50
+
+.PHONY: drc-cuts
+drc-cuts:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) scripts/drc_cuts.py --gds $(BUILD)/final.gds --top $(DESIGN_NAME) --signoff $(SIGNOFF_RESULTS)/drc \
+	    --report $(SIGNOFF_RESULTS)/report.json $(addprefix --cut ,$(DRC_CUTS)) --work $(CHECKS_DIR)/drc_cuts \
+	    --out $(CHECKS_DIR)/drc_cuts.txt

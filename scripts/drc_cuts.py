@@ -1,0 +1,147 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# drc_cuts.py
+# Sign-off DRC deck on chosen cuts of a GDS
+# ==============================================================================
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+import xml.etree.ElementTree as ElementTree
+
+import klayout.db as db
+
+EDGE_MARGIN = 0.1
+
+
+def parse_cut(text):
+    name, _, corners = text.partition(":")
+    values = [float(value) for value in corners.split(",")]
+    if not name or len(values) != 4 or values[0] >= values[2] or values[1] >= values[3]:
+        raise argparse.ArgumentTypeError(f"a cut is NAME:X1,Y1,X2,Y2 in um, not {text}")
+    return name, values
+
+
+def stock_rules(violations, report):
+    rules = set()
+    for line in open(violations):
+        words = line.split()
+        if words:
+            rules.add(words[0])
+    checks = json.load(open(report))["checks"]
+    if "drc" not in checks:
+        raise SystemExit(f"drc_cuts: {report} holds no drc check")
+    judged = {item["name"].split("/", 1)[1] for item in checks["drc"]["items"] if item["name"].startswith("rule/")}
+    return rules - judged
+
+
+# The deck leaves one category name blank and joins another to its
+# description, so such names are taken from the description's rule.
+def markers(report_path):
+    tree = ElementTree.parse(report_path)
+    rules = {}
+    for category in tree.getroot().iter("category"):
+        name = category.findtext("name")
+        if name is None:
+            continue
+        name = name.strip("'")
+        description = category.findtext("description") or ""
+        rule = name.strip()
+        if " : " in rule:
+            rule = rule.split(" : ")[0]
+            half = len(rule) // 2
+            if len(rule) % 2 == 0 and rule[:half] == rule[half:]:
+                rule = rule[:half]
+        if not rule:
+            rule = description.split(" : ")[0].strip()
+        if not rule:
+            raise SystemExit(f"drc_cuts: a category of {report_path} has neither a name nor a description")
+        rules[name] = rule
+    found = []
+    for item in tree.getroot().iter("item"):
+        name = item.findtext("category", "").strip("'")
+        if name not in rules:
+            raise SystemExit(f"drc_cuts: a marker in {report_path} names no category of the report: {name}")
+        category = rules[name]
+        text = " ".join(value.text or "" for value in item.iter("value"))
+        numbers = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", text)]
+        if not numbers:
+            raise SystemExit(f"drc_cuts: a marker of {category} in {report_path} has no coordinates: {text}")
+        xs, ys = numbers[0::2], numbers[1::2]
+        found.append((category, min(xs), min(ys), max(xs), max(ys)))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--signoff", required=True, help="the sign-off's drc folder: deck.drc, violations.txt")
+    parser.add_argument("--report", required=True, help="the sign-off's report.json")
+    parser.add_argument("--cut", type=parse_cut, action="append", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    deck = os.path.join(arguments.signoff, "deck.drc")
+    stock = stock_rules(os.path.join(arguments.signoff, "violations.txt"), arguments.report)
+    os.makedirs(arguments.work, exist_ok=True)
+    layout = db.Layout()
+    layout.read(arguments.gds)
+    full = layout.cell(arguments.top)
+    if full is None:
+        raise SystemExit(f"drc_cuts: no cell {arguments.top} in {arguments.gds}")
+    full.name = arguments.top + "_whole"
+
+    lines = []
+    faults = 0
+    for name, (x1, y1, x2, y2) in arguments.cut:
+        # Cells and wires that touch the cut are kept whole, as in the
+        # sign-off's own windows, so that no cell is cut open.
+        box = db.DBox(x1, y1, x2, y2).to_itype(layout.dbu)
+        cut = layout.create_cell(arguments.top)
+        for instance in full.each_touching_inst(box):
+            cut.insert(instance.cell_inst)
+        for layer in layout.layer_indexes():
+            for shape in full.shapes(layer).each_touching(box):
+                cut.shapes(layer).insert(shape)
+        gds = os.path.join(arguments.work, f"{name}.gds")
+        report = os.path.join(arguments.work, f"{name}.lyrdb")
+        options = db.SaveLayoutOptions()
+        options.select_cell(cut.cell_index())
+        layout.write(gds, options)
+        layout.delete_cell(cut.cell_index())
+        if os.path.exists(report):
+            os.remove(report)
+        run = subprocess.run(["klayout", "-b", "-r", deck, "-rd", f"input={gds}", "-rd", f"in_gds={gds}",
+                              "-rd", f"report={report}", "-rd", f"report_file={report}",
+                              "-rd", f"top_cell={arguments.top}", "-rd", f"topcell={arguments.top}",
+                              "-rd", "thr=1", "-rd", "threads=1"],
+                             capture_output=True, text=True)
+        if run.returncode != 0 or not os.path.exists(report):
+            raise SystemExit(f"drc_cuts: the deck failed on {name}: {run.stderr[-500:]}")
+        counts = {}
+        for category, a, b, c, d in markers(report):
+            counts[category] = counts.get(category, 0) + 1
+            at_edge = min(c - x1, d - y1, x2 - a, y2 - b) < EDGE_MARGIN
+            if category not in stock and not at_edge:
+                faults += 1
+                lines.append(f"MISS drc_cuts {name}: {category} at ({a:.3f}, {b:.3f}) to ({c:.3f}, {d:.3f})")
+            elif category not in stock:
+                lines.append(f"note {name}: {category} at ({a:.3f}, {b:.3f}) lies within {EDGE_MARGIN} um of the cut's edge")
+        summary = ", ".join(f"{rule} {count}" for rule, count in sorted(counts.items())) or "no markers"
+        lines.append(f"CUT {name} x {x1:g} to {x2:g} um, y {y1:g} to {y2:g} um: {summary}")
+
+    lines.append(f"FIGURE drc_cut_markers_judged {faults}")
+    lines.append("RESULT " + ("pass" if faults == 0 else "fail"))
+    with open(arguments.out, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 0 if faults == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
