@@ -90,8 +90,10 @@ def die_area(path):
     raise ValueError(f"{path} has no UNITS and DIEAREA ahead of its components")
 
 
-def frozen_outline(config, site_lefs):
-    settings = floorplan.read_settings(config)
+def frozen_outline(configs, site_lefs):
+    settings = {}
+    for config in configs:
+        settings.update(floorplan.read_settings(config))
     site = settings["PLACE_SITE"]
     for path in site_lefs:
         match = re.search(rf"^SITE {re.escape(site)}\s.*?SIZE (\S+) BY (\S+)", open(path).read(), re.M | re.S)
@@ -520,7 +522,8 @@ def main():
     lef = commands.add_parser("lef", help="outline, pin edges and layers of the abstract")
     lef.add_argument("--lef", required=True)
     lef.add_argument("--layout", required=True, help="DEF whose DIEAREA is the layout's outline")
-    lef.add_argument("--config", required=True, help="flow settings that hold the frozen outline")
+    lef.add_argument("--config", nargs="+", required=True, help="flow settings that hold the frozen outline, "
+                     "each file replacing settings of those before it")
     lef.add_argument("--site-lef", nargs="+", required=True, help="cell LEF that defines the placement site")
     lef.add_argument("--out", required=True)
 

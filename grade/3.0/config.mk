@@ -107,3 +107,7 @@ drc-cuts:
 	$(PYTHON_EXE) scripts/drc_cuts.py --gds $(BUILD)/final.gds --top $(DESIGN_NAME) --signoff $(SIGNOFF_RESULTS)/drc \
 	    --report $(SIGNOFF_RESULTS)/report.json $(addprefix --cut ,$(DRC_CUTS)) --work $(CHECKS_DIR)/drc_cuts \
 	    --out $(CHECKS_DIR)/drc_cuts.txt
+
+# The abstract's outline is that of 3.0.
+override check_view_lef_command = python3 scripts/check_views.py --design $(DESIGN_NAME) lef --layout $(BUILD)/final.def \
+                              --config flow/config.mk grade/3.0/config.mk --site-lef $(SC_LEF)
