@@ -424,7 +424,7 @@ what the work did about each and the figure that covers it.
 
 No RTL change was written, so no review of RTL changes took place, and
 finding GR-1 holds because synthesis keeps every register under its RTL
-name. The work of 2.1 found the four faults below, which the review had
+name. The work of 2.1 found the five faults below, which the review had
 not raised. They are kept in the form of section 2.
 
 +---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
@@ -472,3 +472,81 @@ not raised. They are kept in the form of section 2.
 |         | own proof covered the placed netlist |          | netlists were not proved this way.  |                                  |
 |         | only.                                |          |                                     |                                  |
 +---------+--------------------------------------+----------+-------------------------------------+----------------------------------+
+
+------------------------
+7. Review of release 3.0
+------------------------
+
+The plan of release 3.0, the design of 2.1 laid out afresh in a 2:1 outline
+for a second host chip, with a die no larger than that of 2.x and the pins
+of 2.1 on their edges and in their order, was read against the
+requirements and the plan of the released design. Its findings are listed
+below with what the work did about each and the figure that covers it. All
+five were fixed in the plan.
+
++---------+--------------------------------+----------+--------------------------------+--------------------------+------------------------+
+| Finding | Failing case                   | Severity | Fix                            | Covered by               | Result                 |
++=========+================================+==========+================================+==========================+========================+
+| DV-1    | The 24 um channel of 2.x holds | medium   | The channel is 39.36 um, with  | the named paths of the   | bank read +469.1 ps,   |
+|         | two bank halos with their pin  |          | the replica in its middle and  | trial at placement (run  | broadcast +516.7 ps,   |
+|         | strips (2 x 5 um) and 14 um of |          | 7 um of logic on each side.    | r19), the floorplan      | fan-out +321.1 ps at   |
+|         | logic. With the replica, its   |          | The capture region is 88.36 um | stage's channel check    | placement (run r19)    |
+|         | halo and pin strip (15.36 um)  |          | wide, and the lanes lie about  | and the floorplan check  |                        |
+|         | added it needs 39.36 um, and   |          | 15 um further from the bank    |                          |                        |
+|         | the capture region 88.36 um,   |          | read ports.                    |                          |                        |
+|         | more than first planned. The   |          |                                |                          |                        |
+|         | replica overlaps the lowest    |          |                                |                          |                        |
+|         | SRAM of each column by 19 um   |          |                                |                          |                        |
+|         | in height, so with logic on    |          |                                |                          |                        |
+|         | one side only, one of those    |          |                                |                          |                        |
+|         | SRAMs faces the replica's back |          |                                |                          |                        |
+|         | 7 um away.                     |          |                                |                          |                        |
++---------+--------------------------------+----------+--------------------------------+--------------------------+------------------------+
+| DV-2    | The outline of specification   | medium   | The 3:2 outline stays that of  | the sign-off's goal on   | die 17,351.5 um2, fill |
+|         | section 11.1 is a 3:2 core at  |          | 1.x and 2.x. The 2:1 outline   | die_area_um2, the        | 55.04%. The check      |
+|         | 54%, frozen at RTL freeze. A   |          | is a product requirement of    | floorplan check at 2:1   | fails on the core      |
+|         | 2:1 core at 54% needs 336 rows |          | 3.0, fixed at its first        | and 55.0%, and make      | without its top row.   |
+|         | and a die of 17,654.6 um2,     |          | floorplan, with the fill set   | wide-outline-selftest    |                        |
+|         | over the slot of 17,407.6 um2, |          | by the slot. The locked limits |                          |                        |
+|         | so the fill must rise. No      |          | hold the die to at most        |                          |                        |
+|         | document gave that fill or its |          | 17,407.6 um2, and              |                          |                        |
+|         | reason, and the floorplan      |          | specification section 18.2     |                          |                        |
+|         | check would hold a target      |          | gives the outline, the fill    |                          |                        |
+|         | stated nowhere.                |          | and the reason.                |                          |                        |
++---------+--------------------------------+----------+--------------------------------+--------------------------+------------------------+
+| DV-3    | Counted from x 10.26 um (VDD)  | medium   | Five columns 43.2 um apart,    | the sign-off's ir check  | VDD 1.92% at bank B1,  |
+|         | and 11.61 um (VSS) in steps of |          | centred on the die on the      | with those sources, and  | VSS 1.89% at bank A0   |
+|         | 43.2 um, the fifth feed column |          | nearest strap of each net, and | the drop map with the    | (run r20)              |
+|         | falls at 183.06 um, beyond the |          | rows at y 18, 54 and 90 um.    | worst node of each rail  |                        |
+|         | core, and at 184.41 um, beyond |          | The integration notes, section |                          |                        |
+|         | the die. With four columns the |          | 13.3, give them as the block's |                          |                        |
+|         | metric SRAM (x 165.3 to 182.0  |          | requirement on the host's      |                          |                        |
+|         | um) lies 24 to 42 um from the  |          | grid.                          |                          |                        |
+|         | nearest, where a column of 2.x |          |                                |                          |                        |
+|         | ran beside it.                 |          |                                |                          |                        |
++---------+--------------------------------+----------+--------------------------------+--------------------------+------------------------+
+| DV-4    | The bank columns reach the     | low      | The north and south pins stay  | the floorplan stage's    | north x 90.54 to       |
+|         | north edge, and the AXI and    |          | east of the capture region and | pin checks, the          | 173.48 um, south x     |
+|         | south pins of 2.x stand east   |          | the estimate pins above the    | floorplan check's pin    | 90.54 to 151.79 um,    |
+|         | of the capture region. Spread  |          | metric SRAM's strip, and the   | sides and keep-outs, and | east y 57.90 to 72.11  |
+|         | over the whole north edge,     |          | control band lies east of the  | the frozen check on pin  | um                     |
+|         | about 11 AXI pins would stand  |          | capture region. The floorplan  | order against 2.1        |                        |
+|         | over each bank column, against |          | stage fails on a pin out of    |                          |                        |
+|         | the rule that no macro blocks  |          | place.                         |                          |                        |
+|         | a pin channel.                 |          |                                |                          |                        |
++---------+--------------------------------+----------+--------------------------------+--------------------------+------------------------+
+| DV-5    | The sources of 3.0 were first  | low      | The sources are the 1.2 RTL,   | make wide-same-sources   | sources equal to those |
+|         | given as the 1.2 RTL with the  |          | the 2.0 patch, the patches of  | in CI, the sign-off's    | of 2.1, and the        |
+|         | 2.0 patch. A patch of 2.1, had |          | 2.1 and those of 3.0, in that  | rtl check and make       | netlist of 2.1 byte    |
+|         | there been one, would be left  |          | order. Neither release has a   | wide-equivalence-final   | for byte, 40,927 cells |
+|         | out, and the 2.1 netlist       |          | patch.                         |                          | (run r19)              |
+|         | placed first would not match   |          |                                |                          |                        |
+|         | the level's RTL.               |          |                                |                          |                        |
++---------+--------------------------------+----------+--------------------------------+--------------------------+------------------------+
+
+No RTL change was written, so no review of RTL changes took place, and
+finding GR-1 holds because the RTL is that of 2.1. The work of 3.0 found
+one fault that the review had not raised. On the first 3.0 layout a new M8
+line at bank A1 left a step of 80 to 120 nm beside a VSS strap 0.07 um
+away, which breaks rule M8.S.5, and the sign-off's drc sample found it. The
+grid stage now refuses such steps (specification, section 18.5).

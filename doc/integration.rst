@@ -469,3 +469,148 @@ at bank A1, and VDD gives 1.77%, so the block leaves 0.49 points of the
 2.5% limit on the worse rail, against 0.05 in 2.0. The chip's share of the
 drop can be budgeted with that margin. The 46 spare groups of section 8
 stand in the layout of 2.1 with none used.
+
+---------------
+13. Release 3.0
+---------------
+
+Release 3.0 is the design of release 2.1 laid out afresh in a 2:1 outline
+for a second host chip. It does not drop into the slot of 1.2 to 2.1. Its
+die, its pin positions and its M9 supply straps are new, and so are the
+feed points that it requires of the host's grid. Each signal pin keeps its
+edge and its order along that edge, which the sign-off's frozen check holds
+against the routed 2.1 layout, so the host's bus plan can follow that of the
+first chip. Ports, registers, bus behaviour, clocks, reset bounds and
+constraints are those of 2.1, as section 11 and the interface
+specification, section 11, give them. The layout is described in section
+18 of the specification.
+
+13.1 What the chip takes anew
+-----------------------------
+
+The chip must take the items below anew. ``make wide-views`` builds the
+views under ``build/falcon_foe_1250_wide/`` and ``make wide-check-views``
+checks them, and the LEF and Liberty files are kept in ``views/3.0/``.
+
+=========================  ===================================================
+Item                       Release 3.0
+=========================  ===================================================
+Abstract                   ``views/3.0/falcon_foe.lef``, a die of 184.14 um
+                           by 94.23 um with the pins of section 13.2 and the
+                           M9 straps of section 13.3
+Timing model, slow         ``views/3.0/falcon_foe_SS.lib``
+Timing model, fast         ``views/3.0/falcon_foe_FF.lib``
+Feed points                15 a net on the M9 straps (section 13.3)
+Scan chains                16 chains with the counts of 2.x: 440 flops on
+                           chains 0, 2, 4, 6, 8, 10 and 12, 441 on chains 1,
+                           3, 5, 7, 9, 11, 13 and 14, and 290 on the AXI
+                           chain 15, in the new order of
+                           ``build/falcon_foe_1250_wide/scan_chains.txt``
+Supply current             59.19 mA in the workload (hand-off
+                           report), against 59.19 mA in 2.1
+Static drop, VDD / VSS     1.92% / 1.89% (sign-off)
+=========================  ===================================================
+
+The figures are those of run r20. The chains are stitched afresh
+by location. Their order changes, and the chip's scan patterns must be made
+again.
+
+13.2 Outline and pins
+---------------------
+
+The core is a 2:1 rectangle of 179.82 um by 89.91 um inside the margin of
+2.16 um, for a die of 184.14 um by 94.23 um (17,351.5 um2, against 17,407.6
+um2 in 2.x). As before, the LEF obstructs every layer from M1 to M9 over
+the whole die.
+
+The signal pins keep the edges, layers and shapes of section 5 and their
+order along each edge. The pins of an edge moved together and keep the
+spacing of 2.x. Their spans are listed below in die coordinates.
+
+=====  ============================================  ====  ==================  ==============
+Edge   Ports                                         Pins  Span (um)           Move from 2.x
+=====  ============================================  ====  ==================  ==============
+West   ``sym_valid``, ``sym_start``,                 194   y 31.69 to 88.04    14.304 um down
+       ``sym_data[191:0]``
+East   ``est_valid``, ``est_lock``,                  26    y 57.90 to 72.11    14.304 um down
+       ``est_offset[23:0]``
+North  ``s_axi_*``, ``irq``, ``axi_aclk``,           115   x 90.54 to 173.48   15.36 um east
+       ``axi_aresetn``
+South  ``core_clk``, ``core_rst_n``, ``scan_en``,    36    x 90.54 to 151.79   15.36 um east
+       ``test_mode``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+=====  ============================================  ====  ==================  ==============
+
+``core_clk`` is 3.46 um east of the middle of the south edge.
+
+13.3 Supply straps and feed points
+----------------------------------
+
+The supply pins are the M9 straps, drawn anew for the die, as listed below.
+
+=================  ==========================================================
+Layer              Shapes
+=================  ==========================================================
+M9 (pins)          straps 0.6 um wide over the full die height, a VDD and a
+                   VSS strap in every 2.7 um, VDD centred at x = 4.86 um +
+                   k 2.7 um, VSS 1.35 um east of each, 66 straps a net
+M8                 straps 0.2 um wide on every other rail of their net
+M3 to M7           via stack pads only, at most 1 um
+M1, M2             rails on every row edge
+=================  ==========================================================
+
+The host's grid must reach the M9 straps from above at the feed points
+below, which are the block's requirement on that grid. They form five
+columns 43.2 um apart, centred on the die on the nearest strap of each net,
+and three rows. The static drop of the block is measured from these
+points, and it is held within 2.5% of the supply on each rail, with a goal
+of 2.40% on the worse rail. The columns of 2.x, from x = 10.26 um and
+11.61 um, would not serve. On this die their fifth column falls beyond the
+core, and with four the metric SRAM in the south-east corner lies 24 to
+42 um from the nearest column.
+
+=====  =======================================  ============
+Net    Columns, x (um)                          Rows, y (um)
+=====  =======================================  ============
+VDD    4.86, 48.06, 91.26, 134.46, 177.66       18, 54, 90
+VSS    6.21, 49.41, 92.61, 135.81, 179.01       18, 54, 90
+=====  =======================================  ============
+
+A host grid with fewer feed points gives a larger drop. The drop of the
+host's grid and package up to these points adds to that of the block and
+must be budgeted at chip level. The sign-off gives 1.92% on VDD
+and 1.89% on VSS (run r20).
+
+13.4 What stays
+---------------
+
+The clocks and resets are those of section 11.2, and the port budgets of
+section 4 are unchanged in ps. The chip must still hold the two clock pins
+within 80 ps of each other either way, and the crossings of 3.0 tolerate
+104.0 ps with ``axi_aclk`` late and 94.0 ps
+with it early (``make wide-crossing-report``, run r20). The clock
+trees give 242.0 ps of insertion on ``core_clk`` and
+263.8 ps on ``axi_aclk``, with 30.7 ps of skew on
+``core_clk`` at SS (run r20).
+
+The sign-off workload draws 41.29 mW against 41.28 mW in 2.1, with
+each SRAM taken at 2.95 mW as in section 11.4 (runs r20 and
+r17). The block holds 45 spare groups of the cells of section 8, on a new
+grid of 16 columns by 6 rows, with none used. They are named by their
+column and row on that grid (specification, section 18.6).
+
+13.5 Changes for a host of 2.x
+------------------------------
+
+A chip floorplan made for 1.2, 2.0 or 2.1 must change the items below to
+take release 3.0.
+
+* The slot's outline and its placement, for the die of 184.14 um by
+  94.23 um.
+* Every pin position. The edges and the order along each edge are
+  unchanged.
+* The vias of the host's grid onto the new M9 straps, at the feed points of
+  section 13.3.
+* The new LEF abstract and Liberty models of ``views/3.0/``.
+* The scan chain order, because the chains are stitched afresh, and with it
+  the scan patterns.

@@ -1831,3 +1831,376 @@ The chains are stitched afresh, with the counts of 2.0 (section 16.6), and
 the scan shift gives 0 wrong bits. The 46 spare groups hold 460 cells,
 0.95% of the logic cells, and the longest clock stub of a spare flop is
 34.8 um (run r17).
+
+--------------------------------
+18. Release 3.0, the 2:1 outline
+--------------------------------
+
+Release 3.0 is the design of release 2.1 laid out afresh for a second host
+chip, whose DSP leaves the block a 2:1 slot between the equalizer and
+carrier recovery, no larger in area than the die of 2.x. Its function,
+ports, registers, lane count, SRAMs, reset scheme, modes, clocks and
+constraints are those of 2.1, and so are its power and drop goals. It is
+not a drop-in for 2.x, because the die, the pin positions and the M9 supply
+straps are new. Each signal pin keeps its edge and its order along that
+edge, so that the host's bus plan can follow that of the first chip.
+Releases 1.0 to 2.1 stay as they are.
+
+18.1 Level and sources
+----------------------
+
+The release is the sign-off level ``falcon_foe_1250_wide``. Its
+configuration ``signoff/falcon_foe_1250_wide.toml`` includes the locked
+``signoff/falcon_foe_1250_wide.limits.toml``, and it builds in
+``build/falcon_foe_1250_wide/``. The limits are those of 2.1, with the
+goals of at most 42.0 mW of power and at most 2.40% of drop on the worse
+rail, except for the die area. The goal ``die_area_um2`` is at most
+17,407.6 um2 and has no lower bound, where 2.1 held the die to that of 1.2
+from both sides.
+
+The level's own files stand in ``grade/3.0/``, as listed below.
+
+=============================  ======================================================
+File                           Contents
+=============================  ======================================================
+``grade/3.0/wide.mk``          make include, with the source copy, the source
+                               comparison and the ``wide-*`` targets
+``grade/3.0/config.mk``        settings that replace those of 2.1 in the level's make
+``grade/3.0/floorplan.tcl``    the outline, SRAMs, keep-outs and pins of sections
+                               18.2 to 18.4
+=============================  ======================================================
+
+``make wide-sources`` copies the sources into
+``build/falcon_foe_1250_wide/src`` and applies the patches of 1.1 and 1.2,
+the 2.0 patch of ``grade/patches``, then those of ``grade/2.1/patches`` and
+those of ``grade/3.0/patches``, in that order. With neither of the last two
+folders holding a patch, the sources of 3.0 are those of 2.1 file for file.
+``make wide-same-sources`` checks this. It compares the two patched source
+trees, and the two design files after their folder names are swapped, and
+it was seen to fail on a tree with one line added to ``foe_lane.sv``.
+Synthesis of these sources with the settings of 2.1 gives the netlist of
+2.1 byte for byte, with 40,927 cells (run r19).
+
+``make wide-TARGET`` runs the 1.0 target TARGET in a make of its own with
+``GRADE=1250 GRADE_RELEASE=3.0``, in which ``grade/config.mk``,
+``grade/2.1/config.mk`` and then ``grade/3.0/config.mk`` replace settings.
+
+No RTL change was written, so no review of RTL changes took place. The
+settings copies still feed ``est_offset``, ``est_valid``, ``est_lock`` and
+the weak-pass register with no register between (finding GR-1 of the design
+review), and the cycle counts are those of 2.1.
+
+18.2 Outline
+------------
+
+The 3:2 outline at 54% of section 11.1, frozen at RTL freeze, stays the
+outline of 1.x and 2.x. The 2:1 outline is a product requirement of release
+3.0 alone and was fixed at its first floorplan. Its core is a 2:1 rectangle
+on whole rows and sites, and its die, with the margin of 2.16 um of section
+11.1, may be no larger than the 17,407.6 um2 of 2.x. With sites of 0.054 um
+and rows of 0.27 um, a 2:1 core has ten sites to a row. The largest such
+core that fits is listed below beside that of 2.1.
+
+=================================================  ==================  ==================
+Figure                                             2.1                 3.0
+=================================================  ==================  ==================
+Core (um)                                          156.06 x 104.22     179.82 x 89.91
+Rows and sites                                     386 of 2,890        333 of 3,330
+Core area (um2)                                    16,264.6            16,167.6
+Die (um)                                           160.38 x 108.54     184.14 x 94.23
+Die area (um2)                                     17,407.6            17,351.5
+Fill by the 8,898.0 um2 of cells and SRAMs         54.71%              55.04%
+=================================================  ==================  ==================
+
+One row more, 334 rows of 3,340 sites, would give a die of 184.68 um by
+94.50 um (17,452.3 um2), 44.7 um2 over the slot. A 2:1 core at 54% needs
+336 rows (54.06%) and a die of 185.76 um by 95.04 um (17,654.6 um2), 247
+um2 over the slot. The slot therefore sets the fill, and 3.0 is filled to
+55.04% where the 1.x outline asks 54%.
+
+The floorplan stage takes the core as ``CORE_SITES`` = 3,330 by
+``CORE_ROWS`` = 333, stops unless its width is twice its height within one
+site, and reports the fill that the netlist gives. The floorplan check of
+section 18.7 holds the core to 2:1 within one site and the fill to 55.0%
+within one point.
+
+18.3 Pins
+---------
+
+Each of the 371 signal pins keeps the edge, layer and shape that it has in
+the 1.0 floorplan, which 2.0 and 2.1 kept, and the pins of an edge move
+together. Their order along each edge and their spacing are therefore those
+of 2.x. The west and east pins move down by 14.304 um (298 M4 tracks),
+which is about the 14.31 um that the core lost at the top, because the
+bank columns hang from the north edge. The north and south pins move east
+by 15.36 um (320 M5 tracks), the growth of the capture region (section
+18.4). The result is listed below in die coordinates.
+
+=====  ============================================  =====  =====  ==================  ==============
+Edge   Ports                                         Pins   Layer  Span (um)           Move from 2.x
+=====  ============================================  =====  =====  ==================  ==============
+West   ``sym_valid``, ``sym_start``, ``sym_data``    194    M4     y 31.69 to 88.04    14.304 um down
+East   ``est_valid``, ``est_lock``, ``est_offset``   26     M4     y 57.90 to 72.11    14.304 um down
+North  ``s_axi_*`` (112), ``irq``, ``axi_aclk``,     115    M5     x 90.54 to 173.48   15.36 um east
+       ``axi_aresetn``
+South  ``core_clk``, ``core_rst_n``, ``scan_en``,    36     M5     x 90.54 to 151.79   15.36 um east
+       ``test_mode``, ``scan_in``, ``scan_out``
+=====  ============================================  =====  =====  ==================  ==============
+
+The north and south pins stand east of the capture region, which ends at
+x 90.52 um, and the south pins west of the metric SRAM's pin strip, which
+starts at x 160.26 um. The estimate pins stand above that strip, which
+reaches y 49.16 um. ``core_clk`` lies 3.46 um east of the middle of the
+south edge.
+
+``grade/3.0/floorplan.tcl`` reads the pins of the 1.0 floorplan DEF
+(``WIDE_PIN_SOURCE``), moves them by ``WIDE_PIN_SHIFT_X`` and
+``WIDE_PIN_SHIFT_Y`` and writes the floorplan. It then reads the pins back
+and fails if a pin has left its edge or its order, or stands over the
+capture region on the north or south edge, beside the metric SRAM on the
+east edge or under it on the south edge. The frozen table of the level's
+configuration keeps only the pin order, against the routed 2.1 layout,
+because the die, the pin positions and M9 are new.
+
+18.4 Floorplan
+--------------
+
+The data flow still runs from west to east, and the regions keep their
+order, as listed below in core coordinates.
+
+=====================  =====================  ==================================================
+Region                 Place                  Contents
+=====================  =====================  ==================================================
+Capture                x 0 to 88.36 um        port channel along the west edge, both banks as
+                                              columns in the north, replica on the south edge
+                                              in the middle of the channel between the banks,
+                                              with strip and bank-write logic on each side
+Lanes                  x 88.36 to about       LANES lanes in two columns, broadcast register on
+                       152 um                 the west side at mid-height, lane 0 nearest the
+                                              east
+Metric and refinement  x about 152 to         metric SRAM in the south-east corner with its
+                       179.82 um              pins facing west, refinement beside the estimate
+                                              pins
+Control                north band east of     sequencer and register file beside the AXI pins
+                       the capture region
+=====================  =====================  ==================================================
+
+The height is what changes. A bank column of three 128x64 SRAMs is
+3 x 21.6 + 2 x 1.08 = 66.96 um high and stands against the north edge of
+the core, which leaves only 22.95 um of core below it. The replica SRAM
+(256x32, 8.36 um by 42 um) no longer fits at the foot of the channel
+between the banks as in 2.x. It stands on the south edge in the middle of
+that channel, with its pins facing west, and overlaps the lowest SRAM of
+each column by 19 um in height. A strip of logic lies on each side of it,
+so that the pins of neither bank face the replica's back. The table below
+derives the width of the capture region.
+
+==================================================  ==========
+Item, from the west edge of the core                Width (um)
+==================================================  ==========
+Port channel for the port register                  8.00
+Bank A column, pins facing east                     16.72
+Bank A halo and pin strip                           5.00
+Strip and bank-write logic                          7.00
+Replica pin strip and halo                          5.00
+Replica                                             8.36
+Replica halo                                        2.00
+Strip and bank-write logic                          7.00
+Bank B pin strip and halo                           5.00
+Bank B column, pins facing west                     16.72
+Halo east of bank B and space before the lanes      7.56
+Total                                               88.36
+==================================================  ==========
+
+The channel between the banks is therefore 39.36 um wide, against 24 um in
+2.x. The replica stands at x 43.902 um in die coordinates, on the site grid.
+The metric SRAM (256x64, 16.72 um by 42 um) keeps the south-east corner with
+its pins facing west. Each SRAM keeps the halo of 2 um and the soft keep-out
+of 3 um along its pin edge of section 11.3. ``grade/3.0/floorplan.tcl``
+finds the SRAMs by the name patterns ``u_capture.u_bank_a*``,
+``u_capture.u_bank_b*``, ``u_capture.u_replica.*`` and
+``u_metric.u_store.*``, reads their sizes from the masters and places them
+with ``place_macro``. It stops if the channel leaves less than 5 um of logic
+beside the replica, or if the capture region does not end at
+``CAPTURE_WIDTH``.
+
+The 2.1 netlist was placed first on this floorplan with the settings of
+2.1, and its named paths were read at placement at the slow corner, with
+ideal clocks, before anything else was changed (run r19, picture
+``runs/placement_3_0_trial.png``). The 2.1 layout was rebuilt in the same
+run for comparison. The worst setup slack of each group is listed below.
+
+=====================================  ===========  ===========
+Figure (run r19)                       2.1          3.0 trial
+=====================================  ===========  ===========
+Bank read to read register             +459.1 ps    +469.1 ps
+Read register to broadcast register    +499.9 ps    +516.7 ps
+Broadcast fan-out to the lanes         +307.2 ps    +321.1 ps
+Estimate outputs to the east pins      +66.1 ps     +75.6 ps
+Worst setup slack, placed              -49.0 ps     -77.8 ps
+Failing endpoints, placed              282          73
+Global-route overflow (tracks)         4            5
+=====================================  ===========  ===========
+
+The wider capture region moves the lanes further from the bank read ports,
+but the paths of the broadcast keep more than 300 ps. The worst placed path
+of 3.0 lies inside the metric unit's multiplier, and the repair after the
+clock tree closes it, as it closes the lanes' multipliers in 2.1. The five
+tracks of overflow are counted on the adjusted capacity, with free tracks
+on each edge, and all lie on the column of gcells across the replica's west
+edge. There the read bits of bank A2, the bank SRAM beside the replica,
+cross the replica on M6 to the bank multiplexer east of it. No floorplan
+change was called for, and detailed routing of the trial ended with 0
+violations.
+
+18.5 Supply grid
+----------------
+
+The grid keeps the layers, widths and pitches of section 11.5, and M9 is
+drawn anew for the die, as listed below in die coordinates.
+
+=================  ==========================================================
+Layer              Shapes
+=================  ==========================================================
+M9 (vertical)      straps 0.6 um wide over the full die height, VDD at x =
+                   4.86 um + k 2.7 um (2.7 um into the core), VSS at x =
+                   6.21 um + k 2.7 um, 66 straps a net
+M8 (horizontal)    straps 0.2 um wide on every other rail of their net,
+                   0.07 um from the straps of the other net
+Stacks             to the rails and to the SRAMs' M4 supply pins, as in
+                   section 11.5
+Below M9           at the six bank SRAMs, the M8 lines, extra stacks from M4
+                   to M8 and joined M8 straps of section 17.5, on VDD and on
+                   VSS
+=================  ==========================================================
+
+Release 3.0 treats both rails (``PDN_LP_NET`` in ``grade/3.0/config.mk``),
+because 2.1 treated VDD only and VSS at bank A1 was its worse rail at 2.01%
+(run r17). The pin rows of the 2:1 die leave some new M8 lines 102 nm off a
+strap of their own net. Beside a strap of the other net 0.07 um away such a
+step breaks rule M8.S.5, which asks 80 nm of space at an edge of 80 to
+120 nm. The first 3.0 layout had one at bank A1 (y 57.64 um), and the
+sign-off's drc sample found it. The grid stage therefore draws no new M8
+shape that leaves a step of 80 to 120 nm against a shape of its own net
+(``PDN_LP_M8_JOGS`` = 0.08 0.12). This drops one VDD line at each SRAM of
+bank A.
+
+The chip grid of the host must feed the M9 straps at the points below,
+which are the sources of the sign-off's drop analysis. They form five
+columns 43.2 um apart, centred on the die on the nearest strap of each net,
+and three rows.
+
+=====  =======================================  ============
+Net    Columns, x (um)                          Rows, y (um)
+=====  =======================================  ============
+VDD    4.86, 48.06, 91.26, 134.46, 177.66       18, 54, 90
+VSS    6.21, 49.41, 92.61, 135.81, 179.01       18, 54, 90
+=====  =======================================  ============
+
+The columns of 2.x start at x 10.26 um and 11.61 um. On this die their
+fifth column would fall at 183.06 um on VDD, beyond the core, and at
+184.41 um on VSS, beyond the die, and with four columns the metric SRAM
+(x 165.3 to 182.0 um) would lie 24 to 42 um from the nearest one. The
+centred columns put one over the metric SRAM, and the rows at y 54 and
+90 um cross the bank columns.
+
+The limit of 2.5% a rail and the goal of 2.40% on the worse rail apply,
+with each SRAM at 2.95 mW as in section 16.7. The drop of the release is
+listed below.
+
+=====  ==============================  ==============================================
+Rail   2.1 (run r17)                   3.0 (run r20)
+=====  ==============================  ==============================================
+VDD    1.77%, 12.4 mV at bank B1       1.92% at bank B1 (13.4 mV)
+VSS    2.01%, 14.1 mV at bank A1       1.89% at bank A0 (13.2 mV)
+=====  ==============================  ==============================================
+
+18.6 Clock tree, scan and spares
+--------------------------------
+
+The clock tree keeps the settings of 2.1, with buffers of x4f to x12f sized
+by their load and a tree skew target of 50 ps. Its root gates stand at the
+centre of the new die. ``core_clk`` enters 3.46 um east of the middle of
+the south edge, and ``axi_aclk`` on the north edge. The targets of section
+11.6 are unchanged.
+
+Scan is stitched afresh by location after global placement, into 16 chains
+of 6,898 scan flops. Chain 15 holds the AXI registers and shifts on
+``axi_aclk``. Every functional flop is on a chain, and the reset
+synchronizers and the spare flops are not. With the flops of 2.x, the
+chains keep the counts of section 16.6, in a new order
+(``build/falcon_foe_1250_wide/scan_chains.txt``).
+
+The spare grid is drawn anew for the 2:1 core, as 16 columns by 6 rows of
+tiles of 11.239 um by 14.985 um, with one point at the centre of each tile.
+A point is dropped by the rule of section 11.8, and the SRAMs with their
+halos, the pin strips and the capture channels remove 51 of the 96 points.
+The 45 groups left hold the ten cells of section 11.8 each, 450 cells in
+all, or 0.93% of the logic cells (run r20). Every cell lies
+within 5 um of its point (``SPARE_PLACE_REACH``), where 2.1 needed 9 um.
+The ties, the open outputs and the clocking of the spare flops are those of
+section 16.5.
+
+18.7 Verification
+-----------------
+
+The testbench of 1.2 with its models and cases stays locked, and the
+sign-off of 3.0 runs it unchanged on the 3.0 RTL and netlists at 0.8 ns.
+Because the sources are those of 2.1 file for file, CI runs ``make
+wide-same-sources`` and the sign-off's lock and design checks in place of a
+second run of the same bench. CI then runs the flow of 3.0 through
+placement, the proof of the placed netlist against the RTL, the early
+sign-off of what it placed and the floorplan check.
+
+The own checks of 2.1 run on 3.0, as listed below.
+
+=======================================  ==================================================
+Check                                    On release 3.0
+=======================================  ==================================================
+Scan shift simulation                    a pattern through each of the 16 chains
+Four-state simulation                    no control output unknown after reset
+``scripts/check_floorplan.py``           the settings of ``grade/3.0/config.mk``, the core
+                                         at 2:1 within one site and the fill at 55.0%
+                                         within one point (``--aspect 2 --aspect-sites 1
+                                         --utilization 55.0 --utilization-tolerance
+                                         1.0``)
+Outline self-test                        ``make wide-outline-selftest`` runs the floorplan
+                                         check on the floorplan without its top row of
+                                         sites (core 179.82 um by 89.64 um), and it fails
+                                         with "core 179.82 x 89.64 um has an aspect of
+                                         2.006, not 2"
+``scripts/check_spares.py``              45 groups with none used, reach 5 um (``make
+                                         wide-check-spares``)
+Clock and crossing reports               ``make wide-clock-report`` and ``make
+                                         wide-crossing-report``
+Power ratios                             the three windows with the extracted wire
+Idle-lane operands                       no toggle of an idle lane's operands in the
+                                         gate-level windows
+Drop map and pictures                    ``make wide-drop-map`` and ``make wide-pictures``
+Equivalence                              ``make wide-equivalence-final``, the routed
+                                         netlist against the RTL
+``scripts/drc_cuts.py``                  the sign-off's DRC deck on cuts around both bank
+                                         columns and the metric SRAM. Cells and wires that
+                                         touch a cut are kept whole, as in the sign-off's
+                                         own windows, and rules that the sign-off's report
+                                         counts as stock are not judged.
+=======================================  ==================================================
+
+No comparison of LEF pins with an earlier release applies to 3.0, because
+its pin positions and M9 are new. ``views/3.0/`` holds the LEF and the
+Liberty views at SS and FF, which every sign-off of the level compares with
+those that it rebuilds.
+
+The clocks must meet the targets below, with the port registers within 5%
+of the period (40 ps) of the mean clock arrival.
+
+==========================================  ========  =============  ==============================================
+Figure                                      Limit     2.1 (run r17)  3.0 (run r20)
+==========================================  ========  =============  ==============================================
+Insertion ``core_clk`` at SS (ps)           350       235.0          242.0
+Insertion ``axi_clk`` at SS (ps)            420       232.2          263.8
+Skew ``core_clk`` at SS (ps)                80        34.2           30.7
+Crossing skew tolerated, late / early (ps)  80        101.5 / 108.2  104.0 / 94.0
+Setup slack at SS (ps)                      0         +19.3          +23.1
+Hold slack at FF (ps)                       0         +7.2           +4.3
+==========================================  ========  =============  ==============================================

@@ -29,6 +29,9 @@ r15    e265133             power split        n/a       n/a       n/a     n/a   
 r16    before e579f2c      grid trial         +13.0     0         +6.15   n/a       0      n/a
 r17    e579f2c             sign-off 2.1       +19.3     0         +7.2    4         0      6,967 cells
 r18    bf2ef01             release 2.1        +19.3     0         +7.2    4         0      6,967 cells
+r19    before 24ce63c      detailed place     -77.8     -1,346    n/a     n/a       n/a    59% used
+r19    before 24ce63c      GDS (3.0 trial)    +17.6     0         +7.0    5         0      10,253
+r20    cee81b0             sign-off 3.0       +23.1     0         +4.3    4         0      6,954 cells
 =====  ==================  =================  ========  ========  ======  ========  =====  ================
 
 The r01 slack is synthesis's own estimate of the layout. The r05 to r11
@@ -69,6 +72,17 @@ five with the figures of their record runs, and the release run of 2.1 gave
 SIGNOFF PASS (``runs/r18_release_2_1.rst``, ``runs/r18_signoff_excerpt.txt``).
 Its row repeats the overflow of r17, whose layout it rebuilt.
 
+Runs r19 and r20 belong to release 3.0, the 2:1 outline. Run r19 is its
+trial: the 2.1 netlist placed on the first 3.0 floorplan with the settings of
+2.1, its named paths read beside those of 2.1, and the same layout taken on
+to GDS with the flow's own timing and the router's marker count
+(``runs/r19_trial_3_0.rst``). Run r20 signed that layout off, found one
+DRC marker over bank A, changed the grid below M9 for it, and signed off the
+changed layout with ``--record`` on commit cee81b0; its row gives the
+sign-off's figures (``runs/r20_signoff_3_0.rst``), and ``runs/signoff.csv``
+holds them. Both overflows are the global router's last count, on the column
+of gcells across the replica's west edge, with free tracks on each edge.
+
 The pictures ``runs/placement.png``, ``runs/layout.png`` and
 ``runs/clock_trees.png`` are those of ``make eco12-pictures`` in run r11,
 the 1.2 layout, drawn from the final DEF by ``scripts/unit_pictures.py``
@@ -90,3 +104,10 @@ The pictures of release 2.1, ``runs/layout_2_1.png``,
 lp-drop-map`` on the layout of run r17. The drop maps of the grid trial,
 ``runs/ir_drop_stack_before.png`` and ``runs/ir_drop_stack_after.png``,
 belong to run r16.
+
+The pictures of release 3.0, ``runs/layout_3_0.png``,
+``runs/placement_3_0.png``, ``runs/clock_trees_3_0.png`` and
+``runs/ir_drop_3_0.png``, are those of ``make wide-pictures`` and ``make
+wide-drop-map`` on the layout of run r20. ``runs/placement_3_0_trial.png``
+is the placement of the trial of run r19, drawn from its detailed placement
+by ``scripts/unit_pictures.py``.
