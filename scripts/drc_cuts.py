@@ -96,8 +96,8 @@ def main():
         raise SystemExit(f"drc_cuts: no cell {arguments.top} in {arguments.gds}")
     full.name = arguments.top + "_whole"
 
-    lines = []
-    faults = 0
+    # The cuts run side by side, one deck a cut.
+    runs = {}
     for name, (x1, y1, x2, y2) in arguments.cut:
         # Cells and wires that touch the cut are kept whole, as in the
         # sign-off's own windows, so that no cell is cut open.
@@ -116,13 +116,21 @@ def main():
         layout.delete_cell(cut.cell_index())
         if os.path.exists(report):
             os.remove(report)
-        run = subprocess.run(["klayout", "-b", "-r", deck, "-rd", f"input={gds}", "-rd", f"in_gds={gds}",
-                              "-rd", f"report={report}", "-rd", f"report_file={report}",
-                              "-rd", f"top_cell={arguments.top}", "-rd", f"topcell={arguments.top}",
-                              "-rd", "thr=1", "-rd", "threads=1"],
-                             capture_output=True, text=True)
-        if run.returncode != 0 or not os.path.exists(report):
-            raise SystemExit(f"drc_cuts: the deck failed on {name}: {run.stderr[-500:]}")
+        log = open(os.path.join(arguments.work, f"{name}.log"), "w")
+        runs[name] = (report, log, subprocess.Popen(
+            ["klayout", "-b", "-r", deck, "-rd", f"input={gds}", "-rd", f"in_gds={gds}",
+             "-rd", f"report={report}", "-rd", f"report_file={report}",
+             "-rd", f"top_cell={arguments.top}", "-rd", f"topcell={arguments.top}",
+             "-rd", "thr=1", "-rd", "threads=1"], stdout=log, stderr=subprocess.STDOUT))
+
+    lines = []
+    faults = 0
+    for name, (x1, y1, x2, y2) in arguments.cut:
+        report, log, process = runs[name]
+        process.wait()
+        log.close()
+        if process.returncode != 0 or not os.path.exists(report):
+            raise SystemExit(f"drc_cuts: the deck failed on {name}, see {log.name}")
         counts = {}
         for category, a, b, c, d in markers(report):
             counts[category] = counts.get(category, 0) + 1
