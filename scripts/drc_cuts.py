@@ -86,7 +86,10 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    deck = os.path.join(arguments.signoff, "deck.drc")
+    # The deck takes its file names from the input's folder, so every path
+    # handed to it is absolute.
+    deck = os.path.abspath(os.path.join(arguments.signoff, "deck.drc"))
+    arguments.work = os.path.abspath(arguments.work)
     stock = stock_rules(os.path.join(arguments.signoff, "violations.txt"), arguments.report)
     os.makedirs(arguments.work, exist_ok=True)
     layout = db.Layout()
