@@ -10,11 +10,14 @@ import os
 import re
 import subprocess
 import sys
+import time
 import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
 EDGE_MARGIN = 0.1
+SLICE_HEIGHT = 10.0
+SLICE_OVERLAP = 1.0
 
 
 def parse_cut(text):
@@ -83,6 +86,7 @@ def main():
     parser.add_argument("--report", required=True, help="the sign-off's report.json")
     parser.add_argument("--cut", type=parse_cut, action="append", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--jobs", type=int, default=4, help="decks run at a time")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -99,10 +103,24 @@ def main():
         raise SystemExit(f"drc_cuts: no cell {arguments.top} in {arguments.gds}")
     full.name = arguments.top + "_whole"
 
-    # The cuts run side by side, one deck a cut.
-    runs = {}
+    # The deck's time grows much faster than a cut's area, so each cut runs
+    # as slices 10 um high that overlap by 1 um, a few decks at a time. A
+    # marker counts in the slice that holds its centre, away from the edges,
+    # where the shapes beyond the slice are missing.
+    slices = []
     for name, (x1, y1, x2, y2) in arguments.cut:
-        # Cells and wires that touch the cut are kept whole, as in the
+        bottom = y1
+        index = 0
+        while True:
+            top = min(y2, bottom + SLICE_HEIGHT)
+            slices.append((name, f"{name}_{index}", (x1, bottom, x2, top), (x1, y1, x2, y2)))
+            if top >= y2:
+                break
+            bottom = top - SLICE_OVERLAP
+            index += 1
+
+    def start(slice_name, x1, y1, x2, y2):
+        # Cells and wires that touch the slice are kept whole, as in the
         # sign-off's own windows, so that no cell is cut open.
         box = db.DBox(x1, y1, x2, y2).to_itype(layout.dbu)
         cut = layout.create_cell(arguments.top)
@@ -111,39 +129,58 @@ def main():
         for layer in layout.layer_indexes():
             for shape in full.shapes(layer).each_touching(box):
                 cut.shapes(layer).insert(shape)
-        gds = os.path.join(arguments.work, f"{name}.gds")
-        report = os.path.join(arguments.work, f"{name}.lyrdb")
+        gds = os.path.join(arguments.work, f"{slice_name}.gds")
+        report = os.path.join(arguments.work, f"{slice_name}.lyrdb")
         options = db.SaveLayoutOptions()
         options.select_cell(cut.cell_index())
         layout.write(gds, options)
         layout.delete_cell(cut.cell_index())
         if os.path.exists(report):
             os.remove(report)
-        log = open(os.path.join(arguments.work, f"{name}.log"), "w")
-        runs[name] = (report, log, subprocess.Popen(
+        log = open(os.path.join(arguments.work, f"{slice_name}.log"), "w")
+        process = subprocess.Popen(
             ["klayout", "-b", "-r", deck, "-rd", f"input={gds}", "-rd", f"in_gds={gds}",
              "-rd", f"report={report}", "-rd", f"report_file={report}",
              "-rd", f"top_cell={arguments.top}", "-rd", f"topcell={arguments.top}",
-             "-rd", "thr=1", "-rd", "threads=1"], stdout=log, stderr=subprocess.STDOUT))
+             "-rd", "thr=1", "-rd", "threads=1"], stdout=log, stderr=subprocess.STDOUT)
+        return report, log, process
+
+    running = {}
+    done = {}
+    waiting = list(slices)
+    while waiting or running:
+        while waiting and len(running) < arguments.jobs:
+            name, slice_name, box, _ = waiting.pop(0)
+            running[slice_name] = start(slice_name, *box)
+        finished = [slice_name for slice_name, (_, _, process) in running.items() if process.poll() is not None]
+        for slice_name in finished:
+            report, log, process = running.pop(slice_name)
+            log.close()
+            if process.returncode != 0 or not os.path.exists(report):
+                raise SystemExit(f"drc_cuts: the deck failed on {slice_name}, see {log.name}")
+            done[slice_name] = report
+        if not finished:
+            time.sleep(1)
 
     lines = []
     faults = 0
-    for name, (x1, y1, x2, y2) in arguments.cut:
-        report, log, process = runs[name]
-        process.wait()
-        log.close()
-        if process.returncode != 0 or not os.path.exists(report):
-            raise SystemExit(f"drc_cuts: the deck failed on {name}, see {log.name}")
-        counts = {}
-        for category, a, b, c, d in markers(report):
-            counts[category] = counts.get(category, 0) + 1
-            at_edge = min(c - x1, d - y1, x2 - a, y2 - b) < EDGE_MARGIN
-            if category not in stock and not at_edge:
+    counts = {name: {} for name, _ in arguments.cut}
+    judged = set()
+    for name, slice_name, (x1, y1, x2, y2), cut_box in slices:
+        for category, a, b, c, d in markers(done[slice_name]):
+            centre_x, centre_y = (a + c) / 2, (b + d) / 2
+            if min(centre_x - x1, centre_y - y1, x2 - centre_x, y2 - centre_y) < EDGE_MARGIN:
+                continue
+            key = (category, round(a, 3), round(b, 3), round(c, 3), round(d, 3))
+            if key in judged:
+                continue
+            judged.add(key)
+            counts[name][category] = counts[name].get(category, 0) + 1
+            if category not in stock:
                 faults += 1
                 lines.append(f"MISS drc_cuts {name}: {category} at ({a:.3f}, {b:.3f}) to ({c:.3f}, {d:.3f})")
-            elif category not in stock:
-                lines.append(f"note {name}: {category} at ({a:.3f}, {b:.3f}) lies within {EDGE_MARGIN} um of the cut's edge")
-        summary = ", ".join(f"{rule} {count}" for rule, count in sorted(counts.items())) or "no markers"
+    for name, (x1, y1, x2, y2) in arguments.cut:
+        summary = ", ".join(f"{rule} {count}" for rule, count in sorted(counts[name].items())) or "no markers"
         lines.append(f"CUT {name} x {x1:g} to {x2:g} um, y {y1:g} to {y2:g} um: {summary}")
 
     lines.append(f"FIGURE drc_cut_markers_judged {faults}")
