@@ -2180,10 +2180,14 @@ Drop map and pictures                    ``make wide-drop-map`` and ``make wide-
 Equivalence                              ``make wide-equivalence-final``, the routed
                                          netlist against the RTL
 ``scripts/drc_cuts.py``                  the sign-off's DRC deck on cuts around both bank
-                                         columns and the metric SRAM. Cells and wires that
-                                         touch a cut are kept whole, as in the sign-off's
-                                         own windows, and rules that the sign-off's report
-                                         counts as stock are not judged.
+                                         columns and the metric SRAM, each run as slices
+                                         10 um high that overlap by 1 um (``make
+                                         wide-drc-cuts``). Cells and wires that touch a
+                                         slice are kept whole, as in the sign-off's own
+                                         windows, a marker counts in the slice that holds
+                                         its centre, and rules that the sign-off's report
+                                         counts as stock are not judged. It fails on the
+                                         first 3.0 layout (M8.S.5 at bank A1).
 =======================================  ==================================================
 
 No comparison of LEF pins with an earlier release applies to 3.0, because

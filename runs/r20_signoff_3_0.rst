@@ -63,12 +63,17 @@ sign-off's run folder, on cuts around both bank columns (x 0 to 31 um and
 x 62 to 87 um, y 22.5 um to the top) and the metric SRAM (x 160 um to the
 east edge, y 0 to 50 um), keeping whole every cell and wire that touches a
 cut, as the sign-off's own windows do. A marker inside a cut of a rule that
-the sign-off's report does not count as stock fails it. On the first layout,
-rebuilt with the band turned off, the bank A cut holds two M8.S.5 markers,
-and on the r20 layout none. The markers of both bank A cuts lie in the
-stock rules of the sign-off's windows (M1.S.2, LIG.S.4-5, M4.S.3, M4.S.5,
-M5.S.5, M8.S.3, M8.S.6, M8.S.8, M8.W.2, M9.S.8, V0.S.1, V4.M5.AUX.2,
-V5.M6.AUX.2, V7.M8.AUX.2, and M4.S.4 once in the first layout).
+the sign-off's report does not count as stock fails it. A whole bank column
+took the deck over 75 minutes, so each cut runs as slices 10 um high that
+overlap by 1 um, four at a time, and a marker counts in the slice that
+holds its centre. On the first layout, rebuilt with the band turned off,
+the whole bank A cut held two M8.S.5 markers, and the sliced check fails on
+its cut of bank A1 (x 0 to 31 um, y 50 to 65 um) with the marker of the
+sign-off. On the r20 layout no cut holds a marker of a judged rule. The
+markers of the bank A and metric cuts lie in the stock rules of the
+sign-off's windows (M1.S.2, LIG.S.4-5, M4.S.3, M4.S.5, M5.S.5, M8.S.3,
+M8.S.6, M8.S.7, M8.S.8, M8.W.2, M9.S.8, V0.S.1, V4.M5.AUX.2, V5.M6.AUX.2,
+V7.M8.AUX.2, and M4.S.4 once in the first layout).
 
 4. Record run
 =============
