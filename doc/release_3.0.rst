@@ -14,10 +14,11 @@ Falcon-FOE release 3.0
 
 Release 3.0 is the design of release 2.1 laid out afresh in a 2:1 outline,
 for a second host chip whose DSP leaves the block a slot of that shape, no
-larger than the die of 2.x. It passed the sign-off of its level in run r20
-on commit cee81b0 (``runs/r20_signoff_3_0.rst``). Its release run, ``make
-signoff`` of all six levels from a clean checkout followed by ``signoff run
-signoff/falcon_foe_1250_wide.toml --release``, is not yet recorded. Its function, ports, registers, clocks, constraints, modes, cycle
+larger than the die of 2.x. It was signed off in the release run r21 on
+commit 66a2a83 (``runs/r21_release_3_0.rst``). In that run ``make signoff``
+from a clean checkout signed off 1.0, 1.1, 1.2, 2.0, 2.1 and 3.0, and
+``signoff run signoff/falcon_foe_1250_wide.toml --release`` gave SIGNOFF
+PASS. Its figures are those of the record run r20 on commit cee81b0. Its function, ports, registers, clocks, constraints, modes, cycle
 counts and power and drop goals are those of 2.1. It is not a drop-in for
 2.x, because the die, the pin positions and the M9 supply straps are new,
 but each signal pin keeps its edge and its order along that edge. Its

@@ -32,6 +32,7 @@ r18    bf2ef01             release 2.1        +19.3     0         +7.2    4     
 r19    before 24ce63c      detailed place     -77.8     -1,346    n/a     n/a       n/a    59% used
 r19    before 24ce63c      GDS (3.0 trial)    +17.6     0         +7.0    5         0      10,253
 r20    cee81b0             sign-off 3.0       +23.1     0         +4.3    4         0      6,954 cells
+r21    66a2a83             release 3.0        +23.1     0         +4.3    4         0      6,954 cells
 =====  ==================  =================  ========  ========  ======  ========  =====  ================
 
 The r01 slack is synthesis's own estimate of the layout. The r05 to r11
@@ -82,6 +83,10 @@ changed layout with ``--record`` on commit cee81b0; its row gives the
 sign-off's figures (``runs/r20_signoff_3_0.rst``), and ``runs/signoff.csv``
 holds them. Both overflows are the global router's last count, on the column
 of gcells across the replica's west edge, with free tracks on each edge.
+Run r21 is the release run of 3.0 on commit 66a2a83: ``make signoff`` from a
+clean clone rebuilt and signed off all six levels, with the final DEFs of
+1.0 to 2.1 equal to those of r18, and the release run of 3.0 gave SIGNOFF
+PASS (``runs/r21_release_3_0.rst``, ``runs/r21_signoff_excerpt.txt``).
 
 The pictures ``runs/placement.png``, ``runs/layout.png`` and
 ``runs/clock_trees.png`` are those of ``make eco12-pictures`` in run r11,
