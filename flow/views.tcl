@@ -42,6 +42,8 @@ proc set_header {path open close lines} {
 
 # The timing model is written from a copy of the constraints without their
 # driving cells, which would otherwise add the port driver's delay to every arc.
+# Every set_driving_cell line is dropped, in the given file and in every .sdc
+# file that it sources, wherever that file lies.
 proc strip_drivers {source folder} {
     set file [open $source]
     set lines [split [read $file] "\n"]
@@ -50,7 +52,7 @@ proc strip_drivers {source folder} {
     set kept {}
     foreach line $lines {
         if {[regexp {^\s*set_driving_cell\M} $line]} continue
-        if {[regexp {^(\s*source\s+)(constraints/\S+)(.*)$} $line -> head inner tail]} {
+        if {[regexp {^(\s*source\s+)(\S+\.sdc)(.*)$} $line -> head inner tail]} {
             set line "$head[strip_drivers $inner $folder]$tail"
         }
         lappend kept $line
