@@ -159,8 +159,10 @@ is answered in the cycle after it is taken at the earliest. A window access
 is served in the core domain and takes a few cycles more.
 
 A write is waiting when AWVALID and WVALID are both 1. When a write and a
-read are waiting in the same cycle, the write is taken first. A read is
-taken while only one of AWVALID and WVALID is 1.
+read are waiting in the same cycle, the write is taken first. The slave
+picks at the ``axi_aclk`` edge at which it raises READY, so a write that
+appears while ARREADY is already 1 waits for the read. A read is taken
+while only one of AWVALID and WVALID is 1.
 
 No request is taken while either domain is in reset (section 9). AWPROT and
 ARPROT are ignored, and address bits [1:0] are ignored. An access reads or
@@ -177,11 +179,13 @@ has no effect and reads 0 in the following cases:
 * a metric window write
 * a window access that the core has not completed when a core reset starts
 
-All other accesses end with OKAY. A read of an unmapped address returns 0,
-and a write to an unmapped address, to a read-only register or to a
-read-only bit is ignored. A write to a register honours the byte strobes, so
-bytes whose strobe is 0 keep their value. A read of a register in the
-transfer that follows a write to it returns the written value.
+All other accesses end with OKAY. A register write takes effect at the
+``axi_aclk`` edge at which its ``s_axi_bvalid`` rises. A read of an unmapped
+address returns 0, and a write to an unmapped address, to a read-only
+register or to a read-only bit is ignored. A write to a register honours the
+byte strobes, so bytes whose strobe is 0 keep their value. A read of a
+register in the transfer that follows a write to it returns the written
+value.
 
 ------------
 6. Registers
@@ -204,7 +208,7 @@ Offset  Name                Access  Reset        Fields
                                                  [3] CORE_RESET, the core domain is in reset
 0x00C   IRQ_STATUS          W1C     0x0000_0000  [4:0] one bit for each event (section 8)
 0x010   IRQ_ENABLE          RW      0x0000_0000  [4:0] one bit for each event
-0x014   REQUANT_SHIFT       RW      0x0000_0008  [3:0] S, a write above 8 stores 8
+0x014   REQUANT_SHIFT       RW      0x0000_0008  [3:0] S, a value above 8 in [3:0] stores 8
 0x018   SIDELOBE_WINDOW     RW      0x0000_0002  [7:0] W
 0x01C   LOCK_RATIO          RW      0x0000_0040  [7:0] R, unsigned 4.4 (0x40 is 4.0)
 0x020   MIN_METRIC          RW      0x0010_0000  [31:0] least peak metric for a lock
@@ -225,10 +229,14 @@ Offset  Name                Access  Reset        Fields
 ======  ==================  ======  ===========  ============================================
 
 ID[15:8] holds the built lane count. The ID reads 0x464F_0901 at 9 lanes and
-0x464F_0A01 at 10. BUSY is 1 from the cycle in which the core sees ENABLE at
-1 until the engine has stopped after ENABLE is cleared. Because no request
-is taken during a core reset, CORE_RESET reads 1 only when a core reset
-starts just after a read of STATUS has been taken.
+0x464F_0A01 at 10. BUSY is 1 while the engine works on a block, from the
+cycle in which it takes the block to the end of its acquisition or tracking
+update, and after ENABLE is cleared until the engine has stopped. It is 0
+while the engine waits for a block and during a core reset. LOCKED is
+``est_lock``. TRACKING changes within 2 ``core_clk`` cycles of the
+``est_valid`` strobe or the fall of ``est_lock`` that begins or ends
+tracking. Because no request is taken during a core reset, CORE_RESET reads
+1 only when a core reset starts just after a read of STATUS has been taken.
 
 PEAK, PEAK_METRIC and SIDELOBE_METRIC change at the end of each acquisition,
 locked or failed, and TRACK_MAGNITUDE at the end of each tracking pass, weak
@@ -236,20 +244,22 @@ or not. A weak pass that keeps the lock changes no output and raises no
 event, so TRACK_MAGNITUDE is the only register that shows it. STATUS.LOCKED
 and STATUS.TRACKING stay 1 through it.
 
-ENABLE takes effect as section 10 describes. GAIN and TRACK_MIN are read at
-each tracking update and may be written at any time. The update of a pass
-falls in the cycle of its ``est_valid`` strobe, of the fall of ``est_lock``
-at a lost lock, or, for a weak pass that keeps the lock, in the cycle in
-which its strobe would have come. A write to either register takes effect
-on every update that falls at least two ``core_clk`` cycles after the
-write's ``s_axi_bvalid`` is asserted. An update that falls earlier, in the
-same cycle as BVALID or one cycle after it, still uses the old value. For
-TRACK_MIN the value is used by the magnitude check of the update, which
-decides whether the pass is weak (section 4). Release 1.2 keeps this timing
-of release 1.1. Release 1.0 took the new value one cycle sooner, from a
-strobe one cycle after BVALID. SEQUENCE and the other configuration
-registers should be written only while ENABLE is 0, because the point
-within a pass at which a change takes effect is not specified.
+A write to CONTROL.ENABLE takes effect at the edge that section 5.2 gives,
+and the engine then starts or stops as section 5.5 of the specification and
+section 10 describe. GAIN and TRACK_MIN are read at each tracking update and
+may be written at any time. The update of a pass falls in the cycle of its
+``est_valid`` strobe, of the fall of ``est_lock`` at a lost lock, or, for a
+weak pass that keeps the lock, in the cycle in which its strobe would have
+come. A write to either register takes effect on every update that falls at
+least two ``core_clk`` cycles after the write's ``s_axi_bvalid`` is
+asserted. An update that falls earlier, in the same cycle as BVALID or one
+cycle after it, still uses the old value. For TRACK_MIN the value is used by
+the magnitude check of the update, which decides whether the pass is weak
+(section 4). Release 1.2 keeps this timing of release 1.1. Release 1.0 took
+the new value one cycle sooner, from a strobe one cycle after BVALID.
+SEQUENCE and the other configuration registers should be written only while
+ENABLE is 0, because the point within a pass at which a change takes effect
+is not specified.
 
 ---------------
 7. SRAM windows
@@ -267,7 +277,9 @@ given in section 8 of the specification.
 The metric window is read only. The low half of metric word w is at
 0x800 + 8w and the high half at 0x804 + 8w. The metric of coarse hypothesis
 h is therefore at 0x800 + 4h, and that of zoom hypothesis z at 0xC00 + 4z.
-Words 136 to 255 (0xC40 to 0xFFC) are not used by the engine.
+Words 136 to 255 (0xC40 to 0xFFC) are not used by the engine. After an
+acquisition is aborted by a cleared ENABLE or a reset, each metric holds its
+old value or that of the aborted acquisition.
 
 ------------------------
 8. Interrupts and events
@@ -288,10 +300,14 @@ Bit  Event              Raised
 ===  =================  =====================================================
 
 Each event adds one to its EVENT_COUNT register and sets its IRQ_STATUS bit
-no later than the second ``axi_aclk`` edge after the ``core_clk`` edge that
-raised it. Two events of a kind within one AXI cycle add two. ``irq`` is 1
-while any IRQ_STATUS bit is set whose IRQ_ENABLE bit is 1. It is registered
-and follows a change of either register at the next ``axi_aclk`` edge.
+no later than the third ``axi_aclk`` edge after the ``core_clk`` edge at
+which the event shows at the ports: the edge that loads the ``est_valid``
+strobe (ESTIMATE, LOCK_GAINED), the edge after which ``est_lock`` is 0
+(LOCK_LOST), or the edge that samples the block start (CAPTURE_ERROR).
+ACQ_FAILED follows the end of the failed acquisition in the same way. Two
+events of a kind within one AXI cycle add two. ``irq`` is 1 while any
+IRQ_STATUS bit is set whose IRQ_ENABLE bit is 1. It is registered and
+follows a change of either register at the next ``axi_aclk`` edge.
 Writing 1 to an IRQ_STATUS bit clears it, and writing 0 leaves it. Clearing
 ENABLE raises no event.
 
@@ -306,18 +322,21 @@ and 1.1 raise LOCK_LOST at the first weak pass.
 ----------
 
 The core flops are held in reset from the third ``core_clk`` edge after the
-first edge at which ``core_rst_n`` is sampled low. They work normally again
-from the fifth edge after the first edge at which ``core_rst_n`` is sampled
-high, and a reset holds them for at least three edges. ``core_rst_n`` must
-stay low across at least one rising edge of ``core_clk`` to be seen. The AXI
-side reads the internal core reset as a level. A request that waits on the
-AXI4-Lite port during a core reset is taken in the first AXI cycle after the
-core reset ends, and a beat in the first cycle after it is taken normally.
-The READY outputs are registered, so a handshake that falls on the first
-``axi_aclk`` edge at which the core reset is seen still completes. A register
-access taken there completes normally, because the registers belong to the
-AXI domain. A window access taken there ends with SLVERR while the core reset
-lasts, or is served once it has ended.
+first edge at which ``core_rst_n`` is sampled low, and flops behind a root
+clock gate that is closed at that edge, the estimate outputs among them,
+from the fourth. They work normally again from the fifth edge after the
+first edge at which ``core_rst_n`` is sampled high, and a reset holds them
+for at least three edges. ``core_rst_n`` must stay low across at least one
+rising edge of ``core_clk`` to be seen. The AXI side reads the internal core
+reset as a level. A request that waits during a core reset gets its READY at
+the first ``axi_aclk`` edge from the fifth ``core_clk`` edge after the first
+edge at which ``core_rst_n`` is sampled high, and is taken at the next
+``axi_aclk`` edge. A beat in the first cycle after the core reset ends is
+taken normally. The READY outputs are registered, so a handshake that falls
+on the first ``axi_aclk`` edge at which the core reset is seen still
+completes. A register access taken there completes normally, because the
+registers belong to the AXI domain. A window access taken there ends with
+SLVERR while the core reset lasts, or is served once it has ended.
 
 The AXI reset asserts as soon as ``axi_aresetn`` falls, however short the
 pulse. All VALID and READY outputs then fall in time for the next
@@ -354,9 +373,14 @@ Pending responses          kept until their handshake                  dropped, 
 Replica and metric SRAMs   keep their content                          keep their content
 =========================  ==========================================  ==========================================
 
-An event that falls within an AXI reset, or within the first AXI cycle after
-either reset, is not counted. When both domains are reset, each behaves as
-above and the order in which they are released is free.
+An AXI reset stops the engine as a cleared ENABLE does, within 8
+``core_clk`` cycles of the first ``axi_aclk`` edge after ``axi_aresetn``
+falls. An event raised within an AXI reset is not counted. An event whose
+strobe, fall of ``est_lock`` or block start comes at or after the first
+``core_clk`` edge at which ``core_rst_n`` is sampled low, before the core
+reset, may be lost. Every event raised after a core reset has ended is
+counted. When both domains are reset, each behaves as above and the order in
+which they are released is free.
 
 ----------------------
 10. Requests that meet
@@ -397,12 +421,15 @@ ENABLE cleared, or a reset, after a weak    ``est_lock`` falls as for any cleare
 pass that kept the lock                     is entered again only by a locked acquisition, so the first weak
                                             pass after it keeps the lock
 Block completing during acquisition         discarded at the decision that ends the acquisition
-Block whose last beat falls on the cycle    used or discarded, the order is free
-of a decision (the ``est_valid`` strobe
-of a locked acquisition)
+Block whose last beat is sampled near a     used from the third ``core_clk`` edge before the
+decision                                    ``est_valid`` strobe of a locked acquisition, and from the edge
+                                            before the fall of ``est_lock`` at a lost lock; discarded when
+                                            earlier
 ENABLE cleared during a pass                the engine stops within 8 core cycles of the write handshake,
-                                            ``est_lock`` falls, and a strobe or event within those cycles may
-                                            still appear
+                                            ``est_lock`` falls, a strobe or event within those cycles may
+                                            still appear, and a decision within those cycles may leave its
+                                            results in PEAK, PEAK_METRIC, SIDELOBE_METRIC, TRACK_MAGNITUDE
+                                            and the metric SRAM without its strobe
 Core reset with an AXI4-Lite request        a request not yet taken waits for the end of the reset, a
 waiting                                     window access in progress ends with SLVERR, and the replica word
                                             it writes holds its old or its new value

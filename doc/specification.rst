@@ -332,9 +332,19 @@ would make it a new endpoint of a crossing from the AXI clock.
 -------------
 
 Entering tracking, a failed acquisition and a lost lock are decisions. At a
-decision, all fresh blocks that completed before it are discarded. Only
-blocks whose last beat arrives after the decision are used. A block left
-over from acquisition therefore cannot delay the first tracking estimate.
+decision, all fresh blocks that completed before it are discarded, and a
+block that completes at it or later is used. A block left over from
+acquisition therefore cannot delay the first tracking estimate.
+
+The sequencer decides one ``core_clk`` edge before the ``est_valid`` strobe
+of a locked acquisition, and one edge after the fall of ``est_lock`` at a
+lost lock. Capture reports a block complete two edges after its last beat.
+At the ports, a decision therefore means the following. A block whose last
+beat is sampled at the third edge before the strobe of a locked acquisition,
+or later, is used for the first tracking pass, and one sampled earlier is
+discarded. At a lost lock, a block whose last beat is sampled at the edge
+before the fall of ``est_lock``, or later, is used for the next acquisition,
+and one sampled earlier is discarded.
 
 A lost lock is the second weak pass in a row. A weak pass that keeps the
 lock is not a decision, so a block that completed during it is kept and
@@ -348,7 +358,9 @@ The engine runs only while CONTROL.ENABLE is 1. Clearing ENABLE aborts all
 work. The engine returns to idle, capture stops and forgets both banks, and
 ``est_lock`` falls with no event and no strobe. ``est_offset`` keeps its
 value. Setting ENABLE again starts a new acquisition on the next block that
-starts after it.
+starts after it. A block whose start beat is sampled at the edge at which
+the ENABLE write takes effect (the ``axi_aclk`` edge of the interface
+specification, section 5.2), or later, is taken.
 
 5.6 Results
 -----------
@@ -466,14 +478,18 @@ Estimate output registers                           1       1,064
 The margin is 36 cycles. The refinement works on segments 0 to 14 while the
 pass runs.
 
-The bound holds for a block that starts at least 1,200 cycles after the
-start of the previous block, when the previous block arrived without gaps.
-The previous update is then finished at most 127 + 1,064 = 1,191 cycles
-after the previous start. The new pass can begin 129 cycles after its own
-start at the earliest. A spacing of 1,062 cycles would suffice, and 1,200
-leaves 138 cycles. A block that arrives closer waits for the previous
-update, and its estimate can leave later (about 1,750 cycles for two blocks
-200 cycles apart).
+The bound holds for every block that completes after the previous update
+has finished, because its pass then starts at once. That is the case for a
+block that starts at least 1,200 cycles after the start of the previous
+block, when the previous block arrived without gaps and did not itself wait
+for an update. The previous update is then finished at most 127 + 1,064 =
+1,191 cycles after the previous start. The new pass can begin 129 cycles
+after its own start at the earliest. A spacing of 1,062 cycles would
+suffice, and 1,200 leaves 138 cycles. A block that arrives closer waits for
+the previous update, and its estimate can leave later (about 1,750 cycles
+for two blocks 200 cycles apart). The blocks after a waiting one can wait
+too, even at a spacing of 1,200 cycles or more, until one completes with the
+engine free.
 
 -----------
 8. Memories
@@ -581,7 +597,8 @@ The core keeps a 2-bit wrapping count for each of the five events, because
 two events of a kind can fall within one AXI cycle. The AXI side adds the
 difference to its counters and interrupt status. While either domain is in
 reset, and in the first AXI cycle after, the AXI side only copies the
-counts, so a reset raises no event.
+counts, so a reset raises no event. Which events around a reset are counted
+is given in section 9.2 of the interface specification.
 
 9.4 Modes
 ---------
