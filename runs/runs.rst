@@ -33,6 +33,7 @@ r19    before 24ce63c      detailed place     -77.8     -1,346    n/a     n/a   
 r19    before 24ce63c      GDS (3.0 trial)    +17.6     0         +7.0    5         0      10,253
 r20    cee81b0             sign-off 3.0       +23.1     0         +4.3    4         0      6,954 cells
 r21    66a2a83             release 3.0        +23.1     0         +4.3    4         0      6,954 cells
+r22    e5a63c6             views, all levels  +23.1     0         +4.3    4         0      6,954 cells
 =====  ==================  =================  ========  ========  ======  ========  =====  ================
 
 The r01 slack is synthesis's own estimate of the layout. The r05 to r11
@@ -87,6 +88,11 @@ Run r21 is the release run of 3.0 on commit 66a2a83: ``make signoff`` from a
 clean clone rebuilt and signed off all six levels, with the final DEFs of
 1.0 to 2.1 equal to those of r18, and the release run of 3.0 gave SIGNOFF
 PASS (``runs/r21_release_3_0.rst``, ``runs/r21_signoff_excerpt.txt``).
+Run r22 on commit e5a63c6 rebuilt and signed off all six levels after the
+views step was changed to drop the driving cells from every sourced
+constraints file. The views of every level equal the committed ones, and
+the final DEFs those of r21; its row repeats the 3.0 figures
+(``runs/r22_views_rebuild.rst``, ``runs/r22_signoff_excerpt.txt``).
 
 The pictures ``runs/placement.png``, ``runs/layout.png`` and
 ``runs/clock_trees.png`` are those of ``make eco12-pictures`` in run r11,
